@@ -325,6 +325,7 @@ module digne_lpm #(
     .lookup_accept      (lookup_valid & lookup_ready),
     .hit_accept         (result_accept & result_hit),
     .update_accept      (update_valid & update_ready),
+    .lane_granted       (lane_granted),
     .route_count        (route_count),
     .high_water         (high_water),
     .free_count         (free_count),

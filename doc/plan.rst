@@ -1,0 +1,216 @@
+Digne-LPM plan
+==============
+
+Digne-LPM is one longest-prefix-match slice of the router's forwarding table. It holds up to 8,192 routes with 64-bit keys (IPv4 mapped into the upper 32 bits) as a path-compressed binary tree in four SRAM banks, answers lookups with a pool of search lanes at 893 MHz, and lets an update engine insert and delete routes while the lanes search. This note is the specification of the block: the data structure and its rules, the pipeline, clocking, test and the floorplan. The ports and registers are in the interface note.
+
+The block is one flat level, ``digne_lpm``. At about 48,000 cells and twelve macros a flat run fits the machine, and the loop between lanes and banks would cross any partition boundary that we could draw.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - dispatcher
+     - ``lpm_dispatch``
+     - registers lookups and hands each to the lowest idle lane
+   * - search lane (x ``LANES``)
+     - ``lpm_lane``
+     - key, tag, step state, 117-bit read register, prefix compare and cover fallback
+   * - request registers
+     - ``lpm_request``
+     - one request register per lane, placed with the arbiters; registered grant back to the lanes
+   * - bank arbiter (x 4)
+     - ``lpm_bank_arbiter``
+     - one access per cycle; drives the bank's address, enables and write pins
+   * - read crossbar
+     - ``lpm_crossbar``
+     - four 117-bit read buses, each lane and the engine selecting its bank
+   * - result collector
+     - ``lpm_result``
+     - round robin over finished lanes into the result register
+   * - update engine
+     - ``lpm_update``
+     - walks, writes, swaps, sweeps and relocates, one command at a time
+   * - allocator
+     - ``lpm_alloc``
+     - high-water counter, free list, quarantine and the ordering mask
+   * - register port
+     - ``lpm_ahb_port``, ``lpm_regs``
+     - AHB-Lite slave on ``fabric_clk``, registers on ``core_clk``, toggle handshake between them
+   * - wrappers
+     - ``lpm_sram``, ``lpm_clock_gate``, ``lpm_sync``, ``lpm_reset_sync``
+     - macro, clock gate, two-flop synchronizer, reset synchronizer
+
+Slot format
+-----------
+
+A slot is 117 bits, one row of the three macros of its bank. Slot number bits [1:0] select the bank and bits [12:2] the row. In the RTL a slot word is ``{A, B, C}`` with column A in bits [116:78], B in [77:39] and C in [38:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - bits
+     - contents
+   * - A
+     - [38:33]
+     - test bit position (0 is the key's most significant bit)
+   * - A
+     - [32:19]
+     - left link {leaf, slot[12:0]}, taken when the tested key bit is 0
+   * - A
+     - [18:5]
+     - right link {leaf, slot[12:0]}, taken when the tested key bit is 1
+   * - A
+     - [4:0]
+     - prefix[63:59]
+   * - B
+     - [38:0]
+     - prefix[58:20]
+   * - C
+     - [38:19]
+     - prefix[19:0]
+   * - C
+     - [18:13]
+     - length code (length minus one)
+   * - C
+     - [12:0]
+     - cover slot
+
+Bit position t (0 to 63) names key bit ``key[63-t]``. Prefix bits beyond the length are zero. A route's padded key is its prefix with those zero bits, and routes with equal padded keys form a class. A link is 14 bits, ``{leaf, slot}``: with leaf set it names the route stored in that slot, otherwise the node word stored in that slot.
+
+A node word is live when its two links differ. Words with equal links are unused:
+
+* a slot holding a route but no node has both links ``{1, own slot}``;
+* a free slot on the free list has both links ``{0, next free slot}`` (the list's end is a count, not a code);
+* a node word retired from the tree is rewritten with both links ``{1, own slot}``, keeping prefix[63:59].
+
+All 8,192 slots are ordinary. The default route (length 0) is held in a register (present flag and slot number); it takes a slot from the allocator but its slot is never written or read. A cover equal to the route's own slot means that the route has no shorter covering route, and the lookup falls back to the default route.
+
+Tree state outside the memory is three registers: the root link with a valid flag, the default route's present flag and slot, and the allocator's counters.
+
+Tree invariants
+---------------
+
+* The tree is a path-compressed binary tree over the classes. An internal node tests one key bit, the bit positions grow along every path, and each leaf link names the longest route of a class.
+* Every route's cover is the longest route that is a proper prefix of it, or its own slot when there is none (the default route does not count as a cover).
+* Each class hosts at most one live node word, in one of its routes' slots, and the tree has one node fewer than it has classes.
+* Every live node word (unequal links) outside the quarantine is reachable from the root. No walk started after a slot left the tree reads that slot while it is in quarantine or free.
+
+Lookup
+------
+
+A lookup follows the root link, testing key bits at nodes, to a leaf link. It reads that route and computes L, the number of leading bits in which the key and the route's padded prefix agree (0 to 64). If the route's length is at most L, the route is the result. Otherwise the lookup reads the route's cover, and repeats the length test against the same L, until a route of length at most L is found or a cover equal to the route's own slot ends the walk. At that end the result is a hit on the default route's slot if the default route is present, else a miss. An empty root gives the same default-or-miss result with no read. A miss returns slot 0 with hit clear.
+
+The leaf found shares the most leading bits with the key of all leaves, so the longest matching route lies on its cover chain, and every route on the chain is a prefix of the leaf's route, so the single L serves the whole chain.
+
+Each read is one walk step. A lookup of n reads without bank waits has its result at the port at cycle 3n + 3 after its handshake (``lookup_valid`` and ``lookup_ready`` high at cycle 0), within the required 3n + 4.
+
+Update commands
+---------------
+
+The engine runs one command at a time: find, insert or delete, each on a key and a length (0 to 64). Key bits beyond the length are ignored. A length above 64, or the reserved opcode, answers absent and changes nothing.
+
+Every change that a lookup can see is a single word write (or a write of the root or default register), and every word that it exposes is written before it. A lookup therefore sees the old tree or the new one at each step, and answers as the table did at some moment during its walk.
+
+Find
+~~~~
+
+Walk on the padded key to a leaf F. If F's padded key differs from the command's, the answer is absent. Otherwise follow F's cover chain while the length exceeds the command's length. A route of exactly that length answers exists with its slot, anything else answers absent. The default route (length 0) is answered from its register.
+
+Insert P
+~~~~~~~~
+
+The default route (length 0) answers exists if present, else takes a slot and sets the register (no memory write, no sweep). Any other insert:
+
+1. Empty root: write P's whole slot (route fields, cover = own slot, node word unused), then set the root to leaf P.
+2. Otherwise walk on pad(P) to a leaf F and find d, the first bit position at which pad(P) and pad(F) differ (64 when equal).
+3. Walk F's cover chain to C_P, the first route with length at most min(d, len(P)). If d = 64 and C_P has P's length, the answer is exists with C_P's slot.
+4. Allocate P's slot (below). When no slot can be had the answer is full.
+5. Write P, by one of three cases:
+
+   * New class (d < 64): re-walk from the root on pad(P) to the crossing link, the first link on the path that names a leaf or a node testing a bit above d. Write P's whole slot: route fields, cover C_P (own slot if none), node word ``{d, links}`` with leaf P on the side of pad(P)'s bit d and the crossing link's old target on the other. Then swap the crossing link (in its node word, or the root register) to node P in one column-A write.
+   * Same class, longer than F (d = 64, len(P) > len(F)): write P's whole slot with cover F and an unused node word, then swap the link that names leaf F to leaf P.
+   * Same class, shorter than F (d = 64, len(P) < len(F)): write P's whole slot with cover C_P (own slot if none) and an unused node word. The sweep below moves the chain onto P.
+
+6. Cover sweep, when d is at least len(P): every slot of allocation number 0 to high-water minus 1 whose length exceeds len(P), whose first len(P) prefix bits equal P's, and whose cover equals C_P (its own slot when P has no cover) gets cover P, by a column-C write. Stale contents of free and quarantined slots may be swept too, which is harmless because no walk that can still reach them uses them for an answer that the old and new tables don't both allow.
+
+Delete P
+~~~~~~~~
+
+The default route answers absent if not present, else clears the register and releases its slot to the quarantine. Any other delete:
+
+1. Walk on pad(P) to leaf F. If pad(F) differs, or F's cover chain (followed while the length exceeds len(P)) holds no route of len(P), the answer is absent. Otherwise P is in slot p, and its cover is c (c = p when none).
+2. Sweep: every slot of allocation number 0 to high-water minus 1, other than p, whose cover is p gets cover c, or its own slot when c = p.
+3. Leaf link: if P is F (the class's leaf),
+
+   * and c is in P's class (same padded key), swap the link naming leaf P to leaf c;
+   * otherwise P was the only route of its class. Its leaf's parent node X (in slot x) is spliced out: the link that names X (in the grandparent's node word, or the root register) is swapped to X's other child. When the root is leaf P the root becomes empty.
+
+4. Relocation: if P's node word is live (links differ and p has no node-word-only quarantine entry) and it is not X itself, the node N in slot p moves. Its target is F's slot when F is not P, else c when c is in P's class, else x. The target's node word is written with N's test bit and links (keeping the target's prefix[63:59]); the write to x waits until every lookup in flight at the splice has finished. N's parent is then found by following N's left links to a leaf, reading that route's padded key, and walking from the root on it to the link that names node p; that link is swapped to the target.
+5. Release: slot p gets a full-slot quarantine entry. A spliced X whose slot was not the relocation target, and is not p, gets a node-word-only entry.
+
+Allocation and quarantine
+-------------------------
+
+New slots come from a high-water counter h (0 to 8,192), then from the free list. The counter does not issue slot h directly: allocation number h becomes slot ``{h[12:2], b}``, where b is the exclusive OR of h[1:0], h[3:2], h[5:4], h[7:6], h[9:8], h[11:10] and {0, h[12]}. Tables loaded in key order therefore spread their upper nodes over all banks. Sweeps visit allocation numbers 0 to h-1 through the same mapping. The free list is a stack linked through node words: a push writes the slot's column A with both links ``{0, old head}``, and a pop reads the head's column A. The head and a count are registers.
+
+A slot or node word that leaves the tree is not reused until every lookup that was in flight when it left has finished. The quarantine has eight entries, each holding a slot, a kind (full slot or node word only) and an in-flight mask of LANES + 1 bits:
+
+* bit i (lane i) is set when the entry is made if lane i holds a lookup (searching or holding a finished result); it clears when the result collector takes lane i's result;
+* the last bit stands for the result register: it is set when the collector moves the result of a lane whose bit is set into the result register, and clears when that result is accepted at the port. It is also set at entry creation if the result register holds a result that is not accepted in that cycle.
+
+So a slot named by a result that still waits at the port is not reused.
+
+When a full-slot entry is made for a slot that has a pending node-word-only entry, the node-word entry is cancelled and the full entry covers both.
+
+Entries retire in the engine, at the start of each insert or delete, once their masks are clear: a full-slot entry pushes its slot onto the free list, and a node-word-only entry rewrites the word with equal links ``{1, own slot}``, keeping prefix[63:59]. A delete waits for a free quarantine entry pair before it starts.
+
+Ordering between updates
+------------------------
+
+Before the first visible write of an insert or delete, the engine waits until every lookup that was in flight at the previous command's last visible write has finished, tracked by one more mask of the same kind. Without this, a lookup that overlaps two updates can see the first update's link swap and the second's cover sweep and miss, although the old and new tables would both have matched.
+
+Capacity
+--------
+
+The table holds 8,192 routes, the default route included. An insert of a new route answers full only when 8,192 routes are present. When routes are fewer but the counter is exhausted and the free list is empty, the freed slots are in quarantine, and the insert waits until an entry drains and retires.
+
+Bank access and the walk step
+-----------------------------
+
+Each bank has one arbiter, which grants one access per cycle. In the cycle where the cycle count modulo 4 equals the bank number, the update engine has priority; otherwise the lanes do, by rotating priority, and the engine takes any cycle that no lane wants. Sweeps take at most one access per bank in eight cycles. A read enables all three macros of the bank. A link swap writes column A alone, a cover change column C alone, each with the other bits of that column taken from a preceding read.
+
+Each walk step takes three cycles:
+
+* C (compute): the lane's read register feeds the key-bit select and child select, and the chosen link is loaded into the lane's request register, which sits beside the bank arbiters. On a leaf the lane computes L and the length test, on a cover step the length test.
+* R (request): request register, arbiter, address multiplexer, macro pins. The macro samples at the end of R, and the grant is registered.
+* M (memory): macro clock to output, read bus, the lane's bank select, lane read register.
+
+A request that loses arbitration stays in its register and retries in the next cycle.
+
+Latency and throughput
+----------------------
+
+The lookup transfer happens in cycle 0 and the dispatcher holds the lookup at the end of it. In cycle 1 the dispatcher starts the lowest idle lane, which loads key and tag and, in the same cycle, loads its request register with the root link. Read k then occupies R in cycle 3k - 1 and M in cycle 3k. After the last read (cycle 3n) the lane decides in cycle 3n + 1, the collector moves the result in cycle 3n + 2, and ``result_valid`` is high in cycle 3n + 3. A bank wait adds its cycles to this.
+
+A lane is held for about 3n + 4 cycles per lookup, so twelve lanes give about one 20-read lookup every 5.3 cycles before bank contention. The four banks give the lanes three cycles in four each, and the fourth when the engine leaves it idle. The workload run of the testbench measures the real figure, and the goal is at most 8.0 cycles per lookup at 20 reads or more.
+
+Clocks, resets and test
+-----------------------
+
+* ``core_clk`` (893 MHz) clocks everything but the AHB side of the register port, which runs on ``fabric_clk`` (400 MHz). The two are asynchronous. In scan shift both run at 100 MHz.
+* Every flip-flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each domain's reset comes from a two-flop synchronizer (``lpm_reset_sync``), bypassed to the pin in ``scan_mode``. A third synchronizer brings the fabric reset into the core domain for the register bridge.
+* A core reset empties the table (root, default route register, high-water counter, free list, quarantine) and drops lookups in flight and the command in progress without results. ``lookup_ready``, ``update_ready``, ``result_valid`` and ``response_valid`` are each gated by the synchronized core reset after their flops, so no handshake completes in a cycle in which the core is in reset.
+* The register bridge uses a request toggle from the AHB side and an acknowledge toggle from the core side, each through a two-flop synchronizer (``lpm_sync``), with the address, data and response held steady across the handshake. The synchronizers have no reset. While the core is in reset, or the fabric reset is seen in the core domain, the core side loads its acknowledge and its record of the last request from the synchronized request and acts on nothing, so an access raised before or during a reset is never replayed after it, and one raised during a core reset ends with ERROR. A fabric reset clears the AHB side and holds the request toggle low.
+* Register groups with a load enable are clocked through ``lpm_clock_gate``, a wrapper of the kit's ICGx1 cell whose test enable is ``scan_en``. Synthesis gates any remaining enabled register the same way. We expect at least 80% of flip-flops to be gated.
+* Full scan in 12 chains. Chains 0 to 10 hold core flops, and chain 11 holds the fabric flops followed by core flops behind a lockup latch. The scan ports stand in the RTL with the outputs tied low until the chains are stitched after placement.
+
+The macro model
+---------------
+
+The kit's simulation model of fakeram7_2048x39 ORs each write into the old word, starts at X and has a timing block that Icarus rejects. A link swap from leaf 1 to leaf 4 would store leaf 5 in it, and every cover change and free-list push would be corrupted. Simulations of this block therefore use the project's own model, named as the macro's model in the sign-off configuration: a write replaces the word, read data appears in the cycle after an enabled read, and the output is X after a cycle without a read.
