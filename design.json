@@ -19,24 +19,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.1198, "target_ns": 1.1198},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.1198,
+      "target_ns": 1.1198
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "digne_lpm_tb",
-    "files": ["tb/digne_lpm_tb.sv"],
+    "files": [
+      "tb/digne_lpm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=basic",
+      "+test=dr",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=full",
+      "+test=full_default",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=ahb",
+      "+test=workload",
+      "+test=order"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lpm_model.py",
-  "macros": ["fakeram7_2048x39"],
+  "macros": [
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/digne_lpm_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_lookup", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/digne_lpm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_lookup",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,19 @@
+// Behavioural stand-in for the kit's clock-gating cell in quick simulations.
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  // LATCH, OPEN WHILE CLK IS LOW
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
