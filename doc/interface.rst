@@ -165,7 +165,7 @@ Update command and response
 
 A route is identified by its length and its first *length* bits. A length above 64 answers absent and changes nothing. Length 0 addresses the default route, which takes a slot like any other route. The slot that an insert reports stays the route's slot until the route is deleted, and is the slot that lookups and finds report for it.
 
-Commands are executed one at a time, in order, and each has exactly one response, in the same order. The next command is taken once the previous response has been accepted. A command's time depends on the table: a find or a plain insert takes about 3 cycles per tree level, and an insert or delete that changes covering routes sweeps every allocated slot at one read per two cycles, so it can take up to about 33,000 cycles in a full table.
+Commands are executed one at a time, in order, and each has exactly one response, in the same order. The next command is taken once the previous response has been accepted. A command's time depends on the table. A find or an insert that covers no existing route takes about 3 cycles per tree level. Every delete, and every insert whose prefix is a prefix of existing routes, sweeps every allocated slot at about 3.5 to 4 cycles per slot, so it can take up to about 33,000 cycles in a full table.
 
 The table holds 8,192 routes, the default route included. Insert answers full only when 8,192 routes are present. A slot freed by a delete is not reused until every lookup that was in flight at the delete has delivered its result at the port. If a new route needs a slot while all free slots are still held this way, the insert waits for them (and for ``result_ready``) rather than answering full.
 

@@ -1783,10 +1783,10 @@ module digne_lpm_tb;
   endtask
 
   task automatic lookup_every_route();
-    foreach (present_routes[index])
-      lookup_queue.push_back(route_length(present_routes[index]) == 64 ? route_prefix(present_routes[index])
-                                                                      : key_below(route_prefix(present_routes[index]),
-                                                                                  route_length(present_routes[index])));
+    foreach (present_routes[index]) begin
+      route_t route = present_routes[index];
+      lookup_queue.push_back(key_below(route_prefix(route), route_length(route)));
+    end
     wait_lookups();
   endtask
 
@@ -2376,6 +2376,9 @@ module digne_lpm_tb;
     lookup_stream = STREAM_NONE;
     wait_lookups();
     check_quiet_counters("after traffic");
+
+    // every register access crosses to the core clock and back
+    `CHECK(ahb_okay_min_waits >= 1, "a register access completed without wait states")
   endtask
 
   // THROUGHPUT MEASUREMENT
