@@ -167,7 +167,7 @@ A route is identified by its length and its first *length* bits. A length above 
 
 Commands are executed one at a time, in order, and each has exactly one response, in the same order. The next command is taken once the previous response has been accepted. A command's time depends on the table. A find or an insert that covers no existing route takes about 3 cycles per tree level. Every delete, and every insert whose prefix is a prefix of existing routes, sweeps every allocated slot at about 3.5 to 4 cycles per slot, so it can take up to about 33,000 cycles in a full table.
 
-The table holds 8,192 routes, the default route included. Insert answers full only when 8,192 routes are present. A slot freed by a delete is not reused until every lookup that was in flight at the delete has delivered its result at the port. If a new route needs a slot while all free slots are still held this way, the insert waits for them (and for ``result_ready``) rather than answering full.
+The table holds 8,192 routes, the default route included. Insert answers full only when 8,192 routes are present. A slot freed by a delete is not reused until every lookup that was in flight at the delete has delivered its result at the port. If a new route needs a slot while all free slots are still held this way, the insert waits for them rather than answering full. An insert or delete also waits, before it changes anything that lookups can see, until every lookup that was in flight at the previous command's last change has delivered its result, and a delete that moves a tree node waits the same way before the move. Commands can therefore stall while ``result_ready`` is low, so the receiver of results must never hold ``result_ready`` low while it waits for an update response.
 
 Where requests meet
 -------------------

@@ -1,6 +1,6 @@
 // Longest-prefix-match slice: search lanes, four SRAM banks and an update engine.
 module digne_lpm #(
-  parameter LANES = 12
+  parameter LANES = 14
 ) (
   input          core_clk,
   input          core_rst_n,

@@ -1,6 +1,6 @@
 // Slot allocator: high-water counter, free list, quarantine and update barrier.
 module lpm_alloc #(
-  parameter LANES = 12
+  parameter LANES = 14
 ) (
   input              clk,
   input              reset,

@@ -1,6 +1,6 @@
 // Bank arbiter: grants one access a cycle and drives the bank's macro pins.
 module lpm_bank_arbiter #(
-  parameter LANES = 12,
+  parameter LANES = 14,
   parameter BANK = 0
 ) (
   input                  clk,

@@ -1,6 +1,6 @@
 // Read crossbar from the four bank buses to the lanes and the update engine.
 module lpm_crossbar #(
-  parameter LANES = 12
+  parameter LANES = 14
 ) (
   input  [4*117-1:0]     bank_read_data,
   input  [LANES*2-1:0]   lane_bank_select,

@@ -1,6 +1,6 @@
 // Lookup input register and hand-off to the lowest idle lane.
 module lpm_dispatch #(
-  parameter LANES = 12
+  parameter LANES = 14
 ) (
   input              clk,
   input              reset,

@@ -1,6 +1,6 @@
 // Status and counter registers, reached from the AHB port through the toggle bridge.
 module lpm_regs #(
-  parameter LANES = 12
+  parameter LANES = 14
 ) (
   input         clk,
   input         reset,

@@ -1,6 +1,6 @@
 // Lane request registers, placed beside the bank arbiters.
 module lpm_request #(
-  parameter LANES = 12
+  parameter LANES = 14
 ) (
   input                  clk,
   input                  reset,

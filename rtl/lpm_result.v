@@ -1,6 +1,6 @@
 // Result collector: moves finished lookups from the lanes to the result port.
 module lpm_result #(
-  parameter LANES = 12
+  parameter LANES = 14
 ) (
   input                 clk,
   input                 reset,

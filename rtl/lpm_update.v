@@ -1,6 +1,6 @@
 // Update engine: runs find, insert and delete commands on the route tree.
 module lpm_update #(
-  parameter LANES = 12
+  parameter LANES = 14
 ) (
   input                clk,
   input                reset,

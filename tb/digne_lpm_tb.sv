@@ -1113,11 +1113,17 @@ module digne_lpm_tb;
   endtask
 
   // The fabric clock gains 1 ps every 13 cycles so that its phase against
-  // the core clock keeps moving instead of repeating.
+  // the core clock keeps moving instead of repeating. It stops, low, while a
+  // large table loads: the register port is idle then, and its clock would
+  // cost a quarter of the simulation time.
+  bit fabric_clock_stopped = 1'b0;
+
   task automatic run_fabric_clock();
     int count = 0;
     #(0.001 * random_range(1, 2499));
     forever begin
+      while (fabric_clock_stopped)
+        @(core_step);
       fabric_clk = 1'b1;
       #(fabric_period / 2.0);
       fabric_clk = 1'b0;
@@ -1419,10 +1425,6 @@ module digne_lpm_tb;
     $finish;
   endtask
 
-  // ============================================================
-  // TESTS
-  // ============================================================
-
   // BASIC
   task automatic test_basic();
     int slot8, slot16, slot24, slot32, slot64, slot_default, slot;
@@ -1511,6 +1513,9 @@ module digne_lpm_tb;
     probe_table();
     insert_route(ipv4(20, 0, 0, 0), 16, class_mid);
     probe_table();
+    command_expect(OP_DELETE, ipv4(20, 0, 0, 0), 12, STATUS_ABSENT, slot);
+    command_expect(OP_FIND, ipv4(20, 0, 0, 0), 20, STATUS_ABSENT, slot);
+    command_expect(OP_FIND, ipv4(20, 0, 0, 0), 16, STATUS_EXISTS, slot);
     expect_lookup(ipv4(20, 0, 0, 9), 1'b1, class_long, "class of 20/8");
     expect_lookup(ipv4(20, 0, 1, 0), 1'b1, class_mid, "class of 20/8");
     expect_lookup(ipv4(20, 1, 0, 0), 1'b1, class_short, "class of 20/8");
@@ -1629,10 +1634,18 @@ module digne_lpm_tb;
     watch_misses = 0;
     lookup_stream = STREAM_LIST;
     core_cycles(200);
-    void'(push_command(OP_INSERT, key_k, 10));
-    void'(push_command(OP_DELETE, 64'h20 << 56, 8));
-    wait_commands();
-    core_cycles(400);
+    // the race depends on timing, so the pair is run four times, each
+    // followed by the reverse pair that restores M
+    for (int round = 0; round < 4; round++) begin
+      void'(push_command(OP_INSERT, key_k, 10));
+      void'(push_command(OP_DELETE, 64'h20 << 56, 8));
+      wait_commands();
+      core_cycles(300 + 29 * round);
+      void'(push_command(OP_INSERT, 64'h20 << 56, 8));
+      void'(push_command(OP_DELETE, key_k, 10));
+      wait_commands();
+      core_cycles(250 + 31 * round);
+    end
     lookup_stream = STREAM_NONE;
     wait_lookups();
     watch_key_enable = 1'b0;
@@ -1643,10 +1656,10 @@ module digne_lpm_tb;
       hits_text = {hits_text, $sformatf(" slot %0d: %0d", slot_hit, watch_hits[slot_hit])};
       hits_total += watch_hits[slot_hit];
     end
-    note($sformatf("review case 1: %0d lookups of K answered, %0d misses, hits by slot:%0s (M is slot %0d)",
+    note($sformatf("review case 1: %0d lookups of K answered, %0d misses, hits by slot:%0s (M first in slot %0d)",
                    misses + hits_total, misses, hits_text, slot_m));
     `CHECK(misses == 0, $sformatf("review case 1: %0d lookups of K missed although every version matched", misses))
-    `CHECK(watch_hits.num() == 2, "review case 1: K should have hit both M and P during the run")
+    `CHECK(watch_hits.num() >= 2, "review case 1: K should have hit both M and P during the run")
     probe_table();
   endtask
 
@@ -1762,6 +1775,14 @@ module digne_lpm_tb;
     return key;
   endfunction
 
+  // Runs the queued commands of a large load with the fabric clock stopped.
+  task automatic load_table();
+    wait (ahb_queue.size() == 0 && !ahb_address_busy && !ahb_data_busy);
+    fabric_clock_stopped = 1'b1;
+    wait_commands();
+    fabric_clock_stopped = 1'b0;
+  endtask
+
   // Inserts /64 routes until the table holds `target` routes. In key order
   // each new key walks the short outer edge of the tree, which halves the
   // time of a fill; the low 51 bits stay random.
@@ -1778,7 +1799,7 @@ module digne_lpm_tb;
       void'(push_command(OP_INSERT, key, 64));
       pushed++;
     end
-    wait_commands();
+    load_table();
     note($sformatf("filled to %0d routes with %0d inserts, %0d core cycles so far", route_count(), pushed, core_cycle));
   endtask
 
@@ -2469,7 +2490,7 @@ module digne_lpm_tb;
       foreach (routes[index])
         if (route_length(routes[index]) == length)
           void'(push_command(OP_INSERT, route_prefix(routes[index]), length));
-    wait_commands();
+    load_table();
     note($sformatf("workload table: %0d routes in %0d chains, loaded by core cycle %0d", route_count(), chain_base.size(), core_cycle));
 
     track_reads = 1'b1;
@@ -2506,7 +2527,7 @@ module digne_lpm_tb;
 
     foreach (keys[index])
       void'(push_command(OP_INSERT, keys[index], 32));
-    wait_commands();
+    load_table();
     lookup_stream = STREAM_RANGE;
     track_reads = 1'b1;
     measure_throughput(1500, address_cycles, reads, model_reads, start_time, end_time);
@@ -2524,7 +2545,7 @@ module digne_lpm_tb;
     end
     foreach (keys[index])
       void'(push_command(OP_INSERT, keys[index], 32));
-    wait_commands();
+    load_table();
     lookup_stream = STREAM_RANGE;
     track_reads = 1'b1;
     measure_throughput(1500, random_cycles, reads, model_reads, start_time, end_time);
@@ -2541,9 +2562,7 @@ module digne_lpm_tb;
            $sformatf("address-order table is slower than random order: %0.3f against %0.3f", address_cycles, random_cycles))
   endtask
 
-  // ============================================================
   // MAIN
-  // ============================================================
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2589,9 +2608,11 @@ module digne_lpm_tb;
     // power-on reset of both domains
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    #(20.0 * fabric_period);
+    fabric_cycles(20);
+    #(random_phase(fabric_period));
     fabric_rst_n = 1'b1;
-    #(0.37);
+    @(core_step);
+    #(random_phase(core_period));
     core_rst_n = 1'b1;
     while (!core_reset_done() || fabric_in_reset)
       @(core_step);
