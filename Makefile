@@ -1,0 +1,154 @@
+# The lane count follows the RTL's default, so that the netlist and the RTL agree.
+ifeq ($(origin LANES),undefined)
+LANES := $(shell sed -n 's/^ *parameter LANES *= *\([0-9]*\).*/\1/p' rtl/digne_lpm.v)
+endif
+THREADS ?= 8
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+
+BUILD      = build/flow
+RTL        = $(sort $(wildcard rtl/*.v))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+SETTINGS   = flow/settings.tcl flow/libraries.tcl
+
+# The platform sets its own list, so the whole list is given on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# A stage that fails leaves no output behind to pass for a finished one.
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest bitcount trial model bench ci clean FORCE
+all: place
+
+# STAMPS
+# A stage is redone when the content of its inputs changes. Its stamp holds the hash of those
+# inputs and is rewritten only when the hash differs, so file dates alone never start a stage.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+# ORFS runs yosys with the project's own synthesis script. Its work folder is below the stage's
+# build folder, and its netlist and cell report are copied out when it ends.
+define synthesis
+	rm -rf $(1)/orfs
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+	  WORK_HOME=$(CURDIR)/$(1)/orfs FLOW_VARIANT=lanes$(2) LANES=$(2) \
+	  NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" \
+	  YOSYS_EXE=$$(command -v $(YOSYS)) OPENROAD_EXE=$$(command -v $(OPENROAD)) \
+	  do-yosys-canonicalize do-yosys > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	cp $(1)/orfs/reports/asap7/digne_lpm/lanes$(2)/synth_stat.txt $(1)/synth_stat.txt
+	$(PYTHON) scripts/synth_report.py --lanes $(2) $(1)/synth_stat.txt > $(1)/synth_stats.txt
+	cp $(1)/orfs/results/asap7/digne_lpm/lanes$(2)/1_2_yosys.v $(1)/synth.v
+endef
+
+$(BUILD)/synth.sha256: FORCE
+	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl scripts/synth_report.py,LANES=$(LANES) $(DONT_USE))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sha256
+	$(call synthesis,$(BUILD),$(LANES))
+
+synth: $(BUILD)/synth.v
+
+# OPENROAD STAGES
+# Each stage reads the database of the one before and writes its own.
+define openroad_stage
+	cd $(BUILD) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=synth.v \
+	  $(OPENROAD) -threads $(THREADS) -no_init -exit $(CURDIR)/flow/$(1).tcl > $(1).log 2>&1 \
+	  || { tail -20 $(1).log; exit 1; }
+endef
+
+$(BUILD)/floorplan.sha256: FORCE
+	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS))
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.sha256
+	$(call openroad_stage,floorplan)
+
+$(BUILD)/pins.sha256: FORCE
+	$(call stamp,$(BUILD)/floorplan.odb flow/pins.tcl flow/pins.txt $(SETTINGS))
+$(BUILD)/pins.odb: $(BUILD)/floorplan.odb $(BUILD)/pins.sha256
+	$(call openroad_stage,pins)
+
+$(BUILD)/taps.sha256: FORCE
+	$(call stamp,$(BUILD)/pins.odb flow/taps.tcl $(SETTINGS))
+$(BUILD)/taps.odb: $(BUILD)/pins.odb $(BUILD)/taps.sha256
+	$(call openroad_stage,taps)
+
+$(BUILD)/grid.sha256: FORCE
+	$(call stamp,$(BUILD)/taps.odb flow/grid.tcl flow/checks.tcl $(SETTINGS))
+$(BUILD)/grid.odb: $(BUILD)/taps.odb $(BUILD)/grid.sha256
+	$(call openroad_stage,grid)
+
+$(BUILD)/global_place.sha256: FORCE
+	$(call stamp,$(BUILD)/grid.odb flow/global_place.tcl flow/read_constraints.tcl flow/checks.tcl $(CONSTRAINTS) $(SETTINGS))
+$(BUILD)/global_place.odb: $(BUILD)/grid.odb $(BUILD)/global_place.sha256
+	$(call openroad_stage,global_place)
+
+$(BUILD)/placed.sha256: FORCE
+	$(call stamp,$(BUILD)/global_place.odb flow/place.tcl flow/timing_report.tcl flow/read_constraints.tcl flow/checks.tcl $(CONSTRAINTS) $(SETTINGS))
+$(BUILD)/placed.odb: $(BUILD)/global_place.odb $(BUILD)/placed.sha256
+	$(call openroad_stage,place)
+
+floorplan: $(BUILD)/grid.odb
+gpl: $(BUILD)/global_place.odb
+place: $(BUILD)/placed.odb
+
+# CHECKS
+# CI places globally only, so the early sign-off run and the floorplan check read that database.
+early: $(BUILD)/global_place.odb
+	$(SIGNOFF) run signoff/digne_lpm.toml --early $(BUILD)/global_place.odb
+
+FPCHECK = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_STATS=$(BUILD)/synth_stats.txt \
+  $(OPENROAD) -no_init -exit scripts/fpcheck.tcl
+
+fpcheck: $(BUILD)/global_place.odb
+	FPCHECK_ODB=$(BUILD)/global_place.odb $(FPCHECK)
+
+# The check must fail on a copy with two north pins swapped and a macro turned round.
+fpcheck-selftest: $(BUILD)/global_place.odb
+	$(OPENROAD) -no_init -exit tests/cases/fpcheck_broken.tcl \
+	  > $(BUILD)/fpcheck_broken.log 2>&1 || { tail -5 $(BUILD)/fpcheck_broken.log; exit 1; }
+	@if FPCHECK_ODB=$(BUILD)/fpcheck_broken.odb $(FPCHECK) > $(BUILD)/fpcheck_selftest.log 2>&1; then \
+	  echo "fpcheck passed a broken floorplan"; exit 1; fi
+	@grep -q "north edge order" $(BUILD)/fpcheck_selftest.log && grep -q "orientation" $(BUILD)/fpcheck_selftest.log \
+	  || { echo "fpcheck failed on the broken floorplan for another reason"; cat $(BUILD)/fpcheck_selftest.log; exit 1; }
+	@echo "fpcheck rejects the broken floorplan"
+
+bitcount:
+	@mkdir -p build/flow
+	LANES=$(LANES) $(YOSYS) -q -c scripts/bitcount.tcl > build/flow/bitcount.txt
+	@cat build/flow/bitcount.txt
+
+# LANES TRIAL
+TRIAL_LANES = 10 12 14
+TRIAL_STATS = $(foreach lanes,$(TRIAL_LANES),build/flow_lanes$(lanes)/synth_stats.txt)
+
+build/flow_lanes%/synth.sha256: FORCE
+	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl scripts/synth_report.py,LANES=$* $(DONT_USE))
+
+build/flow_lanes%/synth_stats.txt: build/flow_lanes%/synth.sha256
+	$(call synthesis,build/flow_lanes$*,$*)
+
+.PRECIOUS: build/flow_lanes%/synth.sha256
+
+trial: $(TRIAL_STATS)
+	$(PYTHON) scripts/synth_report.py --table $(TRIAL_STATS)
+
+# OTHER TARGETS
+model:
+	$(PYTHON) model/test_lpm_model.py
+
+bench:
+	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench
+
+ci: bench gpl early fpcheck fpcheck-selftest
+
+clean:
+	rm -rf build/flow build/flow_lanes10 build/flow_lanes12 build/flow_lanes14

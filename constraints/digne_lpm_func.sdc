@@ -1,0 +1,69 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name core_clk -period 1119.8 [get_ports core_clk]
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+set_clock_uncertainty -setup 34 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 5 [get_clocks {core_clk fabric_clk}]
+
+# MODE
+# Functional operation: scan shift is off and the reset synchronizers are not bypassed.
+set_case_analysis 0 [get_ports scan_en]
+# See scan_en above.
+set_case_analysis 0 [get_ports scan_mode]
+
+# LOADS AND DRIVERS
+set core_in [get_ports {lookup_valid lookup_key[*] lookup_tag[*] result_ready update_valid update_op[*] update_key[*] update_length[*] response_ready}]
+set core_out [get_ports {lookup_ready result_valid result_tag[*] result_slot[*] result_hit update_ready response_valid response_slot[*] response_status[*]}]
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set scan_in [get_ports {scan_in[*] scan_en scan_mode}]
+set scan_out [get_ports {scan_out[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 $core_out
+set_load 10 [concat $ahb_out $scan_out]
+
+source [file join [file dirname [info script]] digne_lpm_common.sdc]
+
+# CORE INTERFACES
+set core_outside [at_mean_arrival core_clk]
+
+set lookup_in [get_ports {lookup_valid lookup_key[*] lookup_tag[*]}]
+set_input_delay {*}$core_outside -max 420 $lookup_in
+set_input_delay {*}$core_outside -min 0 $lookup_in
+set_output_delay {*}$core_outside -max 420 [get_ports lookup_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports lookup_ready]
+
+set result_out [get_ports {result_valid result_tag[*] result_slot[*] result_hit}]
+set_input_delay {*}$core_outside -max 450 [get_ports result_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
+set_output_delay {*}$core_outside -max 450 $result_out
+set_output_delay {*}$core_outside -min 0 $result_out
+
+set update_in [get_ports {update_valid update_op[*] update_key[*] update_length[*]}]
+set_input_delay {*}$core_outside -max 400 $update_in
+set_input_delay {*}$core_outside -min 0 $update_in
+set_output_delay {*}$core_outside -max 400 [get_ports update_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports update_ready]
+
+set response_out [get_ports {response_valid response_slot[*] response_status[*]}]
+set_input_delay {*}$core_outside -max 400 [get_ports response_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports response_ready]
+set_output_delay {*}$core_outside -max 400 $response_out
+set_output_delay {*}$core_outside -min 0 $response_out
+
+# REGISTER PORT
+set fabric_outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$fabric_outside -max 1250 $ahb_in
+set_input_delay {*}$fabric_outside -min 0 $ahb_in
+set_output_delay {*}$fabric_outside -max 1250 $ahb_out
+set_output_delay {*}$fabric_outside -min 0 $ahb_out
+
+# SCAN
+# The scan ports carry nothing in this mode. Zero delays keep stitched chain ends constrained
+# without binding them to the functional period.
+set_input_delay {*}$core_outside -max 0 $scan_in
+set_input_delay {*}$core_outside -min 0 $scan_in
+set_output_delay {*}$core_outside -max 0 $scan_out
+set_output_delay {*}$core_outside -min 0 $scan_out
