@@ -17,13 +17,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 
 # CLOCK NET TRANSITION
-set worst_clock_slew 0.0
-foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock"] {
-  set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set worst_clock_slew 0.0
+  foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock"] {
+    set worst_clock_slew [expr {max($worst_clock_slew, [get_property $pin slew_max])}]
+  }
+  set table [open $report a]
+  puts $table [format "worst transition at a clock pin %.1f ps" $worst_clock_slew]
+  close $table
 }
-set table [open $report a]
-puts $table [format "worst transition at a clock pin %.1f ps" $worst_clock_slew]
-close $table
 
 report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
 foreach corner [sta::scenes] {

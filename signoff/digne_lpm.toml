@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth.v"
+odb = "build/backend/final.odb"
+gds = "build/backend/final.gds"
 
 # MODES
 [[mode]]
@@ -21,3 +21,30 @@ sdc = ["constraints/digne_lpm_shift.sdc"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39_model.v"]
+
+# CLOCK AND RESET PINS
+# Sign-off wants a driver on every input; these pins have no budget of their own.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+# In shift every port is timed against the 10 ns clocks with the scan budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
