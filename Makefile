@@ -146,7 +146,7 @@ model:
 	$(PYTHON) model/test_lpm_model.py
 
 bench:
-	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench,mutants
 
 ci: bench gpl early fpcheck fpcheck-selftest
 
