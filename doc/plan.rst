@@ -214,3 +214,81 @@ The macro model
 ---------------
 
 The kit's simulation model of fakeram7_2048x39 ORs each write into the old word, starts at X and has a timing block that Icarus rejects. A link swap from leaf 1 to leaf 4 would store leaf 5 in it, and every cover change and free-list push would be corrupted. Simulations of this block therefore use the project's own model, named as the macro's model in the sign-off configuration: a write replaces the word, read data appears in the cycle after an enabled read, and the output is X after a cycle without a read.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area: core area = (standard cells + macros) / 0.52, with an aspect of 1.25:1 and the long side north. At ``LANES`` = 14 synthesis gives 4,132 um2 of standard cells and the twelve macros take 12 x 20.33 x 166.6 = 40,644 um2, so the core is 86,108 um2, or 328.1 x 262.4 um. The die adds a margin of 2.16 um (40 sites, 8 rows) on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - core
+     - 328.10 x 262.44 um
+     - (4,132 + 40,644) um2 / 0.52 at 1.25:1
+   * - pin channel
+     - 13.284 um (246 sites)
+     - 184 pin wires turn north on M3, using every second 0.036 um track: 184 x 2 x 0.036 = 13.25 um
+   * - macro row
+     - 323.66 um
+     - 12 x 20.33 um + 6 x 13.284 um, flush with the south and east core edges
+   * - logic column
+     - 4.44 um
+     - the rest of the core width, at the south-west corner
+   * - band above the macros
+     - 94.76 um
+     - 262.44 - 166.6 um, less a 1.08 um keep-out (four rows) above the macros
+   * - side keep-out
+     - 0.54 um
+     - on both sides of each macro
+
+* The macros stand upright in one row along the south edge in face-to-face pairs: MY (pins east), channel, R0 (pins west). Pairs abut back to back, so there are six pin channels and none at the pairs' backs. Both orientations put the clock, enable, write-enable and address pins in the top 26 um of the macro, beside the logic band, and ``rd_out`` in the bottom 67 um. Bank b is macros 3b to 3b+2 from west to east, columns A, B and C in that order.
+* Six channels of 15 um would need 334.7 um of core width against 328.1 um, so the channels are 13.3 um wide and keep their rows. A routing-only channel would leave the write-data pins, 28 to 96 um below the macro top, more than 30 um from any cell. Each row segment in a channel ends in two tap cells, so those short rows are tapped like the others.
+* The band above the macros holds the logic. Port registers, the dispatcher and the result collector sit under their north pins, the update engine and allocator in the north-west beside the update pins, the register port at the west edge, the lanes across the middle of the band, and the request registers and arbiters in a strip just above the macros. The placer finds these positions from the connectivity. No region or fence is used.
+* Pins: the four data interfaces on the north edge in the order of the interface note (M5), the register port, clocks and resets on the west edge (M4), and scan on the south edge under the logic column (M5). The list lives in the flow's pin file, which the pin stage and the floorplan check both read.
+* Power: M1 and M2 rails (0.018 um at 0.54 um pitch), M5 straps of 0.12 um and M6 straps of 0.288 um, both at 5.4 um pitch over the whole core including the macros, which connect through their M4 stripes, and M7 straps of 0.544 um at 10.8 um pitch as the block's supply pins. The M6 to M7 vias use a cut pitch of 0.078 um. Signals route on M1 to M7.
+
+The bit counts between top-level instances (``make bitcount``, a Yosys netlist with the hierarchy kept) confirm the arrangement. Each lane takes 117 bits from the crossbar, 78 from the dispatcher (key and tag, shared by all lanes), 30 from the update engine (root and default route), and sends 28 to the result collector and 15 to its request register. Each bank arbiter takes 210 bits from the request registers and 136 from the update engine, and drives 52 bits into each of its three macros, while each macro returns 39 bits to the crossbar. The lanes therefore belong between the read buses and the dispatcher, and the arbiters with the request registers beside the macro tops, where the 468 read-bus bits and the 624 macro input bits stay short.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V and 100 C, with 5% OCV (10% on the macros, which have a typical view only) and 34 ps of setup uncertainty, each stage of the walk has 1,086 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - plan estimate
+     - placed (``make place``, ideal clocks)
+   * - stage C: read register, key-bit select, child select, request register
+     - 1,086 ps
+     - 550 ps
+     - met, not reported separately
+   * - stage R: request register, arbiter, address multiplexer, macro pins
+     - 1,086 ps less 50 ps macro setup
+     - 750 ps
+     - 904 ps arrival, +131.8 ps
+   * - grant: request registers to the registered grant
+     - 1,086 ps
+     - not estimated
+     - +395.9 ps
+   * - lookup input to first flop
+     - 1,120 - 420 - 34 ps
+     - 100 ps
+     - met
+   * - AHB
+     - 2,500 - 1,250 - 75 ps
+     - 300 ps
+     - met
+
+The worst placed path runs from ``result_ready`` through the result collector's take into the allocator's in-flight masks, at +20.6 ps. It is the first candidate for a register after the clock tree.
+
+Size
+----
+
+The first synthesis gave 26,070, 30,189 and 33,910 cells at ``LANES`` 10, 12 and 14, so ``LANES`` is 14, the count nearest the planned 48,000. The remaining gap of 14,090 cells is not padded: the flop count matches the plan (4,219 at 12 lanes against 4,040), and ASAP7 synthesis gives about 7 cells a flop where 48,000 would need 12. The planned size is corrected to the measured one.
