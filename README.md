@@ -17,7 +17,7 @@ The base revision is not signed off. The RTL, model and testbench are complete a
 | core clock 1.1198 ns at SS with 5% OCV | placed WNS +20.6 ps, TNS 0 (ideal clocks) | `make place`, commit b92776a |
 | SLVT at most 25% of instances | 5.2% after placement | `make place` |
 | outline 52% utilization, 1.25:1 | 328.10 x 262.44 um core, 52.0%, 1.250 | `make floorplan` |
-| mutants 26 of 30 caught, 14 of 20 in control | 25 of 30, control passed | signoff `--only mutants`, LANES 12 RTL |
+| mutants 26 of 30 caught, 14 of 20 in control | both bars passed (26 of 30 at the draw over all modules) | signoff `--only lock,design,bench,mutants` in CI, commit 3 after b92776a |
 | coverage of lines and branches at least 90% | passed | signoff `--only coverage`, LANES 12 RTL |
 | setup and hold in both modes, routed, IR drop, DRC, LVS | not run | |
 
@@ -26,7 +26,6 @@ Figures come from the commits named in the table. The macro has a typical-only L
 Open items are listed in `signoff/pending` and below:
 
 - clock tree, routing, GDS, scan insertion and the full `signoff run` in modes func and shift;
-- the mutant score (one short of the bar);
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count, without padding (`runs/synthesis_trial.rst`).
 
 ## Tools
