@@ -26,7 +26,7 @@ The plan was reviewed before design work by reading concrete cases through it: a
      - With a slot reserved for the default route, a slice without one answered full at its 8,192nd route.
      - high
      - All slots are ordinary; the default route's presence and slot are a register, "no cover" is a cover to the own slot, and empty root and list end are flags.
-     - model and bench run ``full``: 8,192 routes all done, the next full, the same with the default route among them
+     - model; bench runs ``full`` and ``full_default``: 8,192 routes all done, the next full, the same with the default route among them
    * - DR-4
      - With the macros turned R180 or MX, their clock, enable and address pins sat at the south edge, 160 um from any cell, and blocked channels left no room for repeaters.
      - high
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reading concrete cases through it: a
      - Routes loaded in address order put nearly every upper tree node in bank 0, so a lookup waits on one bank.
      - medium
      - Allocation number h maps to slot {h[12:2], b} with b the XOR of h's bit pairs; sweeps use the same order.
-     - model test of bank spread; bench run ``dr`` (address-order table)
+     - model test of bank spread; bench run ``order`` (address-order against random-order table, 3.75 and 3.95 cycles per lookup)
    * - R-3
      - A lookup's result waits at the port while its route is deleted and the slot reused, then reports the slot of another route.
      - high
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reading concrete cases through it: a
      - Two deletes give one slot a node-word-only entry and then a full-slot entry; retired in the wrong order, the free list gets a bad link.
      - high
      - A full-slot entry cancels any node-word-only entry of the same slot.
-     - model test; bench run ``dr``
+     - model test; bench run ``full_default``
    * - R-5
      - In a full table, a delete followed by an insert found only a quarantined slot, and the plan did not say whether to answer full or wait.
      - medium

@@ -137,7 +137,7 @@ The default route (length 0) answers exists if present, else takes a slot and se
    * Same class, longer than F (d = 64, len(P) > len(F)): write P's whole slot with cover F and an unused node word, then swap the link that names leaf F to leaf P.
    * Same class, shorter than F (d = 64, len(P) < len(F)): write P's whole slot with cover C_P (own slot if none) and an unused node word. The sweep below moves the chain onto P.
 
-6. Cover sweep, when d is at least len(P): every slot of allocation number 0 to high-water minus 1 whose length exceeds len(P), whose first len(P) prefix bits equal P's, and whose cover equals C_P (its own slot when P has no cover) gets cover P, by a column-C write. Stale contents of free and quarantined slots may be swept too, which is harmless because no walk that can still reach them uses them for an answer that the old and new tables don't both allow.
+6. Cover sweep, when d is at least len(P): every slot of allocation number 0 to high-water minus 1 whose length exceeds len(P), whose first len(P) prefix bits equal P's, and whose cover equals C_P (its own slot when P has no cover) gets cover P, by a column-C write. Stale contents of free and quarantined slots may be swept too, which is harmless because no walk that can still reach them uses them for an answer that the old and new tables don't both allow. The default route's slot is never written, so a sweep reads undefined contents there, and a write that follows is harmless because no lookup reads that slot.
 
 Delete P
 ~~~~~~~~
