@@ -253,6 +253,46 @@ The outline follows from the synthesized area: core area = (standard cells + mac
 
 The bit counts between top-level instances (``make bitcount``, a Yosys netlist with the hierarchy kept) confirm the arrangement. Each lane takes 117 bits from the crossbar, 78 from the dispatcher (key and tag, shared by all lanes), 30 from the update engine (root and default route), and sends 28 to the result collector and 15 to its request register. Each bank arbiter takes 210 bits from the request registers and 136 from the update engine, and drives 52 bits into each of its three macros, while each macro returns 39 bits to the crossbar. The lanes therefore belong between the read buses and the dispatcher, and the arbiters with the request registers beside the macro tops, where the 468 read-bus bits and the 624 macro input bits stay short.
 
+.. list-table:: Bits between top-level instances (``make bitcount``, LANES 14; one row stands for every lane or bank)
+   :header-rows: 1
+
+   * - from or to
+     - other end
+     - bits
+   * - each lane
+     - crossbar
+     - 117
+   * - each lane
+     - dispatcher
+     - 78
+   * - each lane
+     - update engine (root and default route)
+     - 30
+   * - each lane
+     - result collector
+     - 28
+   * - each lane
+     - request registers
+     - 15
+   * - each bank arbiter
+     - request registers
+     - 210
+   * - each bank arbiter
+     - update engine
+     - 136
+   * - each bank arbiter
+     - each of its three macros
+     - 52
+   * - each macro
+     - crossbar
+     - 39
+   * - crossbar
+     - request registers (bank selects)
+     - 28
+   * - ports
+     - dispatcher, result collector, update engine, register port
+     - 79, 29, 93, 87
+
 Timing budgets
 --------------
 

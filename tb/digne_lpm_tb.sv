@@ -431,6 +431,18 @@ module digne_lpm_tb;
   int     latency_worst_margin = -1000;
   bit     check_latency = 1'b0;
 
+  // COLLECTOR FAIRNESS
+  bit     fairness_watch = 1'b0;
+  int     fairness_limit = 0;
+  int     fairness_worst = 0;
+
+  // BANK SYMMETRY RECORD
+  bit     symmetry_watch = 1'b0;
+  longint symmetry_first = -1;
+  longint symmetry_serial_base = 0;
+  longint symmetry_taken_at[int];
+  longint symmetry_result_at[int];
+
   // RESULT ANALYSIS FOR DIRECTED CASES
   bit     watch_key_enable = 1'b0;
   bit [63:0] watch_key_mask = '0;
@@ -790,6 +802,20 @@ module digne_lpm_tb;
             `CHECK(margin >= 0, $sformatf("lookup tag %0d of %0d reads took %0d cycles, above 3n + 4",
                                           tag, pending_reads[tag], core_cycle - pending_cycle[tag]))
           end
+          if (fairness_watch) begin
+            int later_pending = 0;
+            int overtaken;
+            for (int other = 0; other < 4096; other++)
+              if (pending[other] && pending_serial[other] > pending_serial[tag])
+                later_pending++;
+            overtaken = int'(lookup_serial - 1 - pending_serial[tag]) - later_pending;
+            if (overtaken > fairness_worst)
+              fairness_worst = overtaken;
+            `CHECK(overtaken <= fairness_limit,
+                   $sformatf("lookup tag %0d was overtaken by %0d later lookups, above %0d", tag, overtaken, fairness_limit))
+          end
+          if (symmetry_watch)
+            symmetry_result_at[int'(pending_serial[tag] - symmetry_serial_base)] = core_cycle - symmetry_first;
           foreach (holds[index])
             if (pending_serial[tag] < holds[index].serial_limit)
               holds[index].waiting--;
@@ -833,6 +859,11 @@ module digne_lpm_tb;
         // a lookup alone in the slice, with the engine idle, meets no bank wait
         pending_timed[tag] = check_latency && pending_count == 0 && lookup_queue.size() == 0 &&
                              lookup_stream == STREAM_NONE && commands_taken.size() == 0 && !update_valid;
+        if (symmetry_watch) begin
+          if (symmetry_first < 0)
+            symmetry_first = core_cycle;
+          symmetry_taken_at[int'(lookup_serial - symmetry_serial_base)] = core_cycle - symmetry_first;
+        end
         if (track_reads || pending_timed[tag]) begin
           pending_reads[tag] = expected_reads(lookup_key);
           reads_expected += pending_reads[tag];
@@ -1425,6 +1456,30 @@ module digne_lpm_tb;
     $finish;
   endtask
 
+  // RESULT COLLECTOR FAIRNESS
+  // On an empty table every lookup ends without a memory read, and lanes
+  // start in the order of the transfers, so lookups finish in that order.
+  // The collector takes finished lanes in rotation, so no lookup can then be
+  // overtaken by more later lookups than there are other lanes.
+  task automatic collector_fairness(int lookups);
+    bit [31:0] config_value;
+    longint    target = results_taken + lookups;
+    read_register(REG_CONFIG, config_value);
+    fairness_limit = int'(config_value[4:0]) - 1;
+    fairness_worst = 0;
+    fairness_watch = 1'b1;
+    result_ready_mode = READY_RANDOM;
+    result_ready_percent = 30;
+    for (int index = 0; index < lookups; index++)
+      lookup_queue.push_back(random64());
+    wait_lookups();
+    fairness_watch = 1'b0;
+    result_ready_mode = READY_HIGH;
+    note($sformatf("collector: %0d lookups on an empty table, at most %0d overtaken by later ones (limit %0d)",
+                   lookups, fairness_worst, fairness_limit));
+    `CHECK(results_taken >= target, "fairness lookups not all answered")
+  endtask
+
   // BASIC
   task automatic test_basic();
     int slot8, slot16, slot24, slot32, slot64, slot_default, slot;
@@ -1435,6 +1490,7 @@ module digne_lpm_tb;
 
     // empty table
     expect_lookup(ipv4(10, 1, 2, 3), 1'b0, 0, "empty table");
+    collector_fairness(3000);
     command_expect(OP_FIND, ipv4(10, 0, 0, 0), 8, STATUS_ABSENT, slot);
     command_expect(OP_DELETE, ipv4(10, 0, 0, 0), 8, STATUS_ABSENT, slot);
     command_expect(OP_FIND, 64'd0, 0, STATUS_ABSENT, slot);
@@ -1839,6 +1895,24 @@ module digne_lpm_tb;
     command_expect(OP_INSERT, fill_keys[1], 64, STATUS_EXISTS, slot);
     command_expect(OP_DELETE, fresh_host_key(), 64, STATUS_ABSENT, slot);
     check_quiet_registers("full table");
+
+    // Sweep pace: a delete takes at most 4 cycles for each allocated slot,
+    // plus about 4 cycles for each read of its walks.
+    begin
+      route_t route = route_of(fill_keys[100], 64);
+      int     reads = expected_reads(fill_keys[100]);
+      int     swept = slots_ever_used;
+      int     id = push_command(OP_DELETE, route_prefix(route), 64);
+      longint duration;
+      longint limit = 4 * swept + 16 * reads + 200;
+      wait_commands();
+      duration = command_response_cycle[id] - command_accept_cycle[id];
+      note($sformatf("delete on the full table: %0d cycles, %0.3f per slot, %0d reads to its leaf, limit %0d",
+                     duration, real'(duration) / real'(swept), reads, limit));
+      `CHECK(duration <= limit, $sformatf("delete on the full table took %0d cycles for %0d slots, above %0d",
+                                          duration, swept, limit))
+      command_expect(OP_INSERT, route_prefix(route), 64, STATUS_DONE, slot);
+    end
 
     // Review cases 3 and 5: delete and insert while results wait at the port.
     // The victim is the first route of the fill, the only slot that hosts no
@@ -2509,6 +2583,90 @@ module digne_lpm_tb;
     track_reads = 1'b0;
   endtask
 
+  // BANK SYMMETRY
+  function automatic int allocation_bank(int number);
+    bit [13:0] value = 14'(number);
+    bit [1:0]  bank = value[1:0] ^ value[3:2] ^ value[5:4] ^ value[7:6] ^ value[9:8] ^ value[11:10] ^ {1'b0, value[12]};
+    return int'(bank);
+  endfunction
+
+  // The four bank arbiters differ only in the cycle in which each gives the
+  // engine priority. With the engine idle, the same table with every slot
+  // moved to the next bank must give every lookup of a burst the same
+  // timing. The table is one class of nested routes, so that each lookup
+  // reads the longest route and falls back along the cover chain.
+  task automatic bank_symmetry();
+    localparam int CHAIN = 48;
+    bit [63:0] base = 64'h8000_0000_0000_0000;
+    bit [63:0] keys[$];
+    int        numbers[4][$];
+    int        used[4];
+    int        length_of_number[CHAIN];
+    longint    taken[2][int];
+    longint    result[2][int];
+    int        mismatches = 0;
+    int        slot;
+    int        agreement;
+    longint    burst_cycles = 0;
+    string     first_mismatch = "";
+
+    for (int index = 0; index < 1200; index++) begin
+      agreement = random_range(20, CHAIN - 1);
+      keys.push_back(base | (64'd1 << (63 - agreement)) | (random64() & ((64'd1 << (63 - agreement)) - 1)));
+    end
+    for (int number = 0; number < CHAIN; number++)
+      numbers[allocation_bank(number)].push_back(number);
+
+    for (int variant = 0; variant < 2; variant++) begin
+      // allocation number of each length
+      used = '{0, 0, 0, 0};
+      for (int length = 1; length <= CHAIN; length++) begin
+        int bank = allocation_bank(length - 1);
+        if (variant == 1)
+          bank = (bank + 1) % 4;
+        length_of_number[numbers[bank][used[bank]]] = length;
+        used[bank]++;
+      end
+
+      fresh_table();
+      for (int number = 0; number < CHAIN; number++) begin
+        insert_route(base, length_of_number[number], slot);
+        `CHECK(slot == ((number >> 2) << 2) + allocation_bank(number),
+               $sformatf("allocation number %0d became slot %0d", number, slot))
+      end
+      core_cycles(20);
+
+      symmetry_first = -1;
+      symmetry_serial_base = lookup_serial;
+      symmetry_taken_at.delete();
+      symmetry_result_at.delete();
+      symmetry_watch = 1'b1;
+      foreach (keys[index])
+        lookup_queue.push_back(keys[index]);
+      wait_lookups();
+      symmetry_watch = 1'b0;
+      taken[variant] = symmetry_taken_at;
+      result[variant] = symmetry_result_at;
+      `CHECK(taken[variant].num() == keys.size() && result[variant].num() == keys.size(),
+             $sformatf("bank symmetry: %0d lookups taken and %0d answered of %0d", taken[variant].num(),
+                       result[variant].num(), keys.size()))
+    end
+
+    foreach (result[0][index])
+      if (result[0][index] > burst_cycles)
+        burst_cycles = result[0][index];
+    foreach (keys[index])
+      if (taken[0][index] != taken[1][index] || result[0][index] != result[1][index]) begin
+        if (mismatches == 0)
+          first_mismatch = $sformatf("lookup %0d taken in cycle %0d or %0d, result in cycle %0d or %0d", index,
+                                     taken[0][index], taken[1][index], result[0][index], result[1][index]);
+        mismatches++;
+      end
+    note($sformatf("bank symmetry: %0d lookups in %0d cycles, %0d timed differently with the banks rotated",
+                   keys.size(), burst_cycles, mismatches));
+    `CHECK(mismatches == 0, $sformatf("bank symmetry: %0d lookups timed differently, first %0s", mismatches, first_mismatch))
+  endtask
+
   // ORDER: review case 2
   task automatic test_order();
     real       address_cycles;
@@ -2560,6 +2718,8 @@ module digne_lpm_tb;
     `CHECK(random_cycles <= 8.0, $sformatf("random-order table: %0.3f cycles per lookup", random_cycles))
     `CHECK(address_cycles <= random_cycles * 1.25,
            $sformatf("address-order table is slower than random order: %0.3f against %0.3f", address_cycles, random_cycles))
+
+    bank_symmetry();
   endtask
 
   // MAIN
@@ -2576,7 +2736,7 @@ module digne_lpm_tb;
 
     // about twice the simulated time of a passing run
     case (test_name)
-      "basic":        watchdog_ns = 20000.0;
+      "basic":        watchdog_ns = 40000.0;
       "dr":           watchdog_ns = 40000.0;
       "random":       watchdog_ns = 400000.0;
       "full":         watchdog_ns = 1300000.0;
