@@ -251,7 +251,7 @@ The outline follows from the synthesized area: core area = (standard cells + mac
 * Pins: the four data interfaces on the north edge in the order of the interface note (M5), the register port, clocks and resets on the west edge (M4), and scan on the south edge under the logic column (M5). The list lives in the flow's pin file, which the pin stage and the floorplan check both read.
 * Power: M1 and M2 rails (0.018 um at 0.54 um pitch), M5 straps of 0.12 um and M6 straps of 0.288 um, both at 5.4 um pitch over the whole core including the macros, which connect through their M4 stripes, and M7 straps of 0.544 um at 10.8 um pitch as the block's supply pins. The M6 to M7 vias use a cut pitch of 0.078 um. Signals route on M1 to M7.
 
-The bit counts between top-level instances (``make bitcount``, a Yosys netlist with the hierarchy kept) confirm the arrangement. Each lane takes 117 bits from the crossbar, 78 from the dispatcher (key and tag, shared by all lanes), 30 from the update engine (root and default route), and sends 28 to the result collector and 15 to its request register. Each bank arbiter takes 210 bits from the request registers and 136 from the update engine, and drives 52 bits into each of its three macros, while each macro returns 39 bits to the crossbar. The lanes therefore belong between the read buses and the dispatcher, and the arbiters with the request registers beside the macro tops, where the 468 read-bus bits and the 624 macro input bits stay short.
+The bit counts between top-level instances (``make bitcount``, a Yosys netlist with the hierarchy kept) support the arrangement. Each lane takes 117 bits from the crossbar, 78 from the dispatcher (key and tag, shared by all lanes), 30 from the update engine (root and default route), and sends 28 to the result collector and 15 to its request register. Each bank arbiter takes 210 bits from the request registers and 136 from the update engine, and drives 52 bits into each of its three macros, while each macro returns 39 bits to the crossbar. The lanes therefore belong between the read buses and the dispatcher, and the arbiters with the request registers beside the macro tops, where the 468 read-bus bits and the 624 macro input bits stay short.
 
 .. list-table:: Bits between top-level instances (``make bitcount``, LANES 14; one row stands for every lane or bank)
    :header-rows: 1

@@ -55,3 +55,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched after placement; in operation both scan controls are low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.request_toggle", "u_regs.acknowledge_toggle"]
+reason = "register bridge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.word_held", "u_ahb_port.write_held", "u_ahb_port.write_data_held"]
+reason = "held steady from before the request toggle until the acknowledge returns; captured on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_data", "u_regs.answer_error"]
+reason = "loaded a cycle before the acknowledge toggles and held until the next request; captured on the synchronized acknowledge"
