@@ -152,3 +152,5 @@ ci: bench gpl early fpcheck fpcheck-selftest
 
 clean:
 	rm -rf build/flow build/flow_lanes10 build/flow_lanes12 build/flow_lanes14
+
+include flow/backend.mk

@@ -46,6 +46,26 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - not run
      - 4,132 um2 synthesized
      - placement_lanes14.rst
+   * - scan and clock tree, LANES 14
+     - this commit's flow/backend.mk
+     - clock tree with repair
+     - -69.6 ps
+     - -116.5 ps
+     - +11.5 ps SS, +2.9 ps FF
+     - 
+     - 
+     - 
+     - backend_first_pass.rst
+   * - global and detailed route, LANES 14
+     - this commit's flow/backend.mk
+     - detailed route, not finished
+     - 
+     - 
+     - 
+     - 0
+     - about 3,000 in the second round
+     - 
+     - backend_first_pass.rst
    * - bench, LANES 12
      - 249a391
      - RTL simulation

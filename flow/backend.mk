@@ -1,0 +1,88 @@
+# BACKEND
+# Scan, clock tree, routing and the final views, each stage reading the database of the one before.
+KLAYOUT ?= klayout
+
+BACKEND = build/backend
+BACKEND_SETTINGS = flow/corners.tcl flow/read_constraints.tcl flow/scan_constraints.tcl \
+  flow/stage_report.tcl flow/checks.tcl $(CONSTRAINTS) $(SETTINGS)
+
+.PHONY: scan cts route finish gds layout-image scan-sim scan-sim-selftest backend
+
+define backend_stage
+	cd $(BACKEND) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) PLACED_ODB=$(CURDIR)/$(BUILD)/placed.odb \
+	  $(OPENROAD) -threads $(THREADS) -no_init -exit $(CURDIR)/flow/$(1).tcl > $(1).log 2>&1 \
+	  || { tail -20 $(1).log; exit 1; }
+endef
+
+$(BACKEND)/scan.sha256: FORCE
+	$(call stamp,$(BUILD)/placed.odb flow/scan.tcl $(BACKEND_SETTINGS))
+$(BACKEND)/scan.odb: $(BUILD)/placed.odb $(BACKEND)/scan.sha256
+	$(call backend_stage,scan)
+$(BACKEND)/chains.txt: $(BACKEND)/scan.odb
+
+$(BACKEND)/cts.sha256: FORCE
+	$(call stamp,$(BACKEND)/scan.odb flow/cts.tcl $(BACKEND_SETTINGS))
+$(BACKEND)/cts.odb: $(BACKEND)/scan.odb $(BACKEND)/cts.sha256
+	$(call backend_stage,cts)
+
+$(BACKEND)/route.sha256: FORCE
+	$(call stamp,$(BACKEND)/cts.odb flow/route.tcl $(BACKEND_SETTINGS))
+$(BACKEND)/route.odb: $(BACKEND)/cts.odb $(BACKEND)/route.sha256
+	$(call backend_stage,route)
+
+$(BACKEND)/finish.sha256: FORCE
+	$(call stamp,$(BACKEND)/route.odb flow/finish.tcl $(SETTINGS))
+$(BACKEND)/final.odb: $(BACKEND)/route.odb $(BACKEND)/finish.sha256
+	$(call backend_stage,finish)
+$(BACKEND)/final.def $(BACKEND)/final.v: $(BACKEND)/final.odb
+
+scan: $(BACKEND)/scan.odb
+cts: $(BACKEND)/cts.odb
+route: $(BACKEND)/route.odb
+finish: $(BACKEND)/final.odb
+
+# GDS
+# Streamed the way the ORFS final stage does it. The technology file names its LEFs by absolute
+# path, because KLayout looks for relative ones beside the DEF and drops the vias without them.
+# The kit ships no GDS for the macro, which stays an empty cell.
+BACKEND_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+BACKEND_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(BACKEND)/klayout.lyt: $(BACKEND)/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(BACKEND_LEFS) --reference-dir $(BACKEND)
+
+$(BACKEND)/final.gds: $(BACKEND)/final.def $(BACKEND)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram7_2048x39' $(KLAYOUT) -zz -rd design_name=digne_lpm \
+	  -rd in_def=$(BACKEND)/final.def -rd in_files="$(BACKEND_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BACKEND)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
+
+$(BACKEND)/layout.png: $(BACKEND)/final.gds flow/layout_image.py
+	$(KLAYOUT) -zz -rd gds_file=$< -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd image_file=$@ -rd width=800 -r flow/layout_image.py
+
+gds: $(BACKEND)/final.gds
+layout-image: $(BACKEND)/layout.png
+backend: gds layout-image scan-sim scan-sim-selftest
+
+# SCAN SHIFT SIMULATION
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --netlist $(BACKEND)/final.v \
+  --macro-model tb/fakeram7_2048x39_model.v --platform-dir $(PLATFORM_DIR)
+
+scan-sim: $(BACKEND)/final.v $(BACKEND)/chains.txt
+	$(SCAN_SIM) --chains $(BACKEND)/chains.txt --work $(BACKEND)/scan_sim > $(BACKEND)/scan_sim.log 2>&1 \
+	  || { tail -20 $(BACKEND)/scan_sim.log; exit 1; }
+	@tail -2 $(BACKEND)/scan_sim.log
+
+# The simulation must fail on a chain list with two neighbouring flops of chain 3 swapped.
+scan-sim-selftest: $(BACKEND)/final.v $(BACKEND)/chains.txt
+	awk '$$1 == 3 && $$2 == 10 {first = $$3; first_master = $$4; next} $$1 == 3 && $$2 == 11 {print $$1, 10, $$3, $$4; print $$1, 11, first, first_master; next} {print}' \
+	  $(BACKEND)/chains.txt > $(BACKEND)/chains_swapped.txt
+	@if $(SCAN_SIM) --chains $(BACKEND)/chains_swapped.txt --work $(BACKEND)/scan_sim_swapped \
+	  > $(BACKEND)/scan_sim_swapped.log 2>&1; then echo "scan shift simulation passed a swapped chain list"; exit 1; fi
+	@grep -q "flop mismatch.*chain 3 position 1[01]" $(BACKEND)/scan_sim_swapped.log \
+	  || { echo "scan shift simulation failed for another reason"; tail -20 $(BACKEND)/scan_sim_swapped.log; exit 1; }
+	@echo "scan shift simulation rejects the swapped chain list"

@@ -1,0 +1,221 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $::env(FLOW_BUILD)/scan.odb
+source [file join [file dirname [info script]] corners.tcl]
+source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] read_constraints.tcl]
+source [file join [file dirname [info script]] scan_constraints.tcl]
+
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own and clock them well ahead of the
+# flops. Their clock pins are taken off before the tree and put on its leaf nets afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set pin [$inst findITerm clk]
+  dict set macro_clocks [$inst getName] [$pin getNet]
+  $pin disconnect
+}
+
+# CLOCK TREE
+# The platform's clock wire is 51 ohm/um, while the tree runs on M5 at 19 ohm/um. Clock gates are
+# taken as plain sinks, because their insertion delay gave the gated flops more latency.
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -no_insertion_delay \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ROOT BUFFERS
+# The tree's root buffer goes beside the clock pin, so that the port drives no long wire.
+set core [$block getCoreArea]
+foreach clock {core_clk fabric_clk} {
+  set port [$block findBTerm $clock]
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "$clock does not drive a single root buffer"
+  }
+  set root [[lindex $loads 0] getInst]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+  $root setLocation $x $y
+}
+
+# LATE BRANCHES
+# Flops behind a clock gate sit one gate and its subtree below the top tree, while ungated flops
+# and the macros hang on the top tree's leaves. Those get a short buffer chain each, grown until
+# they reach the median arrival of the gated flops.
+proc top_leaves {root} {
+  set nets [list $root]
+  set leaves {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {$net ni $leaves} {
+        lappend leaves $net
+      }
+    }
+  }
+  return $leaves
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc nearest_leaf {leaves x y} {
+  set nearest {}
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [lrange [$iterm getAvgXY] 1 2] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $leaf]
+        }
+      }
+    }
+  }
+  return [lindex $nearest 1]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set branches {}
+foreach clock {core_clk fabric_clk} {
+  set root [[$block findBTerm $clock] getNet]
+  set leaves [top_leaves $root]
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ni $leaves} continue
+    foreach leaf [top_leaves [[$inst findITerm GCLK] getNet]] {
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gated [arrival $iterm]
+        }
+      }
+    }
+  }
+  if {![llength $gated]} continue
+  set target [median $gated]
+  puts [format "%s: %d gated flops, median arrival %.1f ps" $clock [llength $gated] $target]
+
+  foreach leaf $leaves {
+    set flops {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops $iterm
+      }
+    }
+    if {[llength $flops]} {
+      lappend branches [list "[$leaf getName]_late" $leaf $flops $target]
+    }
+  }
+  dict for {name net} $macro_clocks {
+    if {$net ne $root} continue
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [lrange [$pin getAvgXY] 1 2] x y
+    $pin connect [nearest_leaf $leaves $x $y]
+    lappend branches [list "[regsub -all {\\?\[|\\?\]|\.} $name _]_clock" {} [list $pin] $target]
+  }
+}
+
+# Each round puts one more buffer in front of every branch that is still early by more than
+# 10 ps. The buffer sits at the sinks' centre and takes them over from the net before it.
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chain_lengths {}
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -placement
+  set grown 0
+  foreach branch $branches {
+    lassign $branch name leaf sinks target
+    set late [median [lmap iterm $sinks {arrival $iterm}]]
+    if {$late > $target - 10} continue
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [lrange [$iterm getAvgXY] 1 2] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set buffer [odb::dbInst_create $block $chain_master "${name}_$round"]
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net_$round"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $sinks 0] getNet]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    dict incr chain_lengths $name
+    incr grown
+  }
+  if {!$grown} break
+}
+estimate_parasitics -placement
+foreach branch $branches {
+  lassign $branch name leaf sinks target
+  set count [expr {[dict exists $chain_lengths $name] ? [dict get $chain_lengths $name] : 0}]
+  puts [format "%-60s %3d sinks %2d buffers, arrival %.1f ps for %.1f" $name [llength $sinks] $count \
+    [median [lmap iterm $sinks {arrival $iterm}]] $target]
+}
+
+# PORT BUDGETS
+# The port delays follow the registers' mean clock arrival, which exists once the tree does.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_constraints.tcl]
+source [file join [file dirname [info script]] scan_constraints.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# SETUP AND HOLD REPAIR
+# Setup is repaired at the slow corner, and hold at both.
+estimate_parasitics -placement
+repair_timing -setup -verbose
+
+# Setup repair removes buffers, from the scan enable tree too, so transitions are checked again
+# before hold repair.
+estimate_parasitics -placement
+repair_design
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUPPLIES
+global_connect
+source [file join [file dirname [info script]] checks.tcl]
+check_supplies
+
+write_db $::env(FLOW_BUILD)/cts.odb
+
+# REPORTS
+set report_name cts
+source [file join [file dirname [info script]] stage_report.tcl]
+report_clock_skew >> [file join $::env(FLOW_BUILD) cts_timing.txt]

@@ -1,0 +1,14 @@
+import pya
+
+# LAYOUT
+layout_view = pya.LayoutView()
+layout_view.load_layout(gds_file, 0)
+layout_view.load_layer_props(layer_properties)
+layout_view.max_hier()
+layout_view.zoom_fit()
+
+# IMAGE
+# The height follows the die's aspect, so the picture is not stretched.
+box = layout_view.active_cellview().cell.bbox()
+height = round(int(width) * box.height() / box.width())
+layout_view.save_image(image_file, int(width), height)

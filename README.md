@@ -6,7 +6,7 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 ## Status
 
-The base revision is not signed off. The RTL, model and testbench are complete at full size, and the flow runs through placement. Clock tree, routing, GDS and the full sign-off run are not done yet.
+The base revision is not signed off. The RTL, model and testbench are complete at full size, and the flow runs through placement in CI. Scan insertion, the clock tree and global routing have run once; detailed routing had not converged when the last run was stopped, so there is no GDS and no full sign-off run yet.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -17,15 +17,22 @@ The base revision is not signed off. The RTL, model and testbench are complete a
 | core clock 1.1198 ns at SS with 5% OCV | placed WNS +20.6 ps, TNS 0 (ideal clocks) | `make place`, commit b92776a |
 | SLVT at most 25% of instances | 5.2% after placement | `make place` |
 | outline 52% utilization, 1.25:1 | 328.10 x 262.44 um core, 52.0%, 1.250 | `make floorplan` |
-| mutants 26 of 30 caught, 14 of 20 in control | both bars passed (26 of 30 at the draw over all modules) | signoff `--only lock,design,bench,mutants` in CI, commit 3 after b92776a |
-| coverage of lines and branches at least 90% | passed | signoff `--only coverage`, LANES 12 RTL |
-| setup and hold in both modes, routed, IR drop, DRC, LVS | not run | |
+| mutants 26 of 30 caught, 14 of 20 in control | 27 of 30 and 20 of 20 | signoff `--only lock,design,bench,mutants,coverage`, commit dc5646b |
+| coverage of lines and branches at least 90% | passed | the same run |
+| setup at SS after the clock tree | -69.6 ps, TNS -116.5 ps (from `result_ready`) | `make cts`, runs/backend_first_pass.rst |
+| hold at SS and FF after the clock tree | +11.5 ps, +2.9 ps | the same run |
+| clock nets at most 80 ps transition | 165.7 ps at one gated branch | the same run |
+| 12 scan chains within 10% | 393 to 394 flops each | `make scan` |
+| routing without overflow | global route: no overflow; detailed route not finished | `make route` |
+| routed setup and hold in both modes, IR drop, DRC, LVS | not run | |
 
-Figures come from the commits named in the table. The macro has a typical-only Liberty view, so every timing figure through a macro is an estimate.
+Figures come from the commits named in the table, and the back-end figures from the first run of the stages in `flow/backend.mk` as committed with them. The macro has a typical-only Liberty view, so every timing figure through a macro is an estimate.
 
 Open items are listed in `signoff/pending` and below:
 
-- clock tree, routing, GDS, scan insertion and the full `signoff run` in modes func and shift;
+- detailed routing, GDS and the full `signoff run` in modes func and shift, with the project's own post-layout scripts (scan shift simulation, four-state check, Vt mix, clock-gated share, outline and pins, clock skew);
+- the RTL change for the `result_ready` path and the clock tree's gated branches (runs/backend_first_pass.rst);
+- coverage joins CI at RTL freeze, which is not declared yet;
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count, without padding (`runs/synthesis_trial.rst`).
 
 ## Tools
@@ -41,6 +48,7 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 | `make bench` | signoff's lock, design, bench and mutant checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving a database under `build/flow` |
 | `make trial` | synthesis at `LANES` 10, 12 and 14 |
+| `make scan`, `make cts`, `make route`, `make finish`, `make gds` | the back-end stages under `build/backend` (first pass, not complete) |
 | `make bitcount` | bits between top-level instances |
 
 `build/` is a scratch folder. A stage is redone when the content of its inputs changes.
