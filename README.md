@@ -28,7 +28,9 @@ The base revision is not signed off. The RTL, model and testbench are complete a
 
 Figures come from the commits named in the table, and the back-end figures from the first run of the stages in `flow/backend.mk` as committed with them. The macro has a typical-only Liberty view, so every timing figure through a macro is an estimate.
 
-Open items are listed in `signoff/pending` and below:
+Closed: the specification and review table, the reference model, the full RTL with its bench and mutant check, the constraints and the flow through placement, and the five cases of the second review (doc/design_review.rst, R-1 to R-5).
+
+Open (nothing stands in `signoff/pending` yet, since no full sign-off run has been made):
 
 - detailed routing, GDS and the full `signoff run` in modes func and shift, with the project's own post-layout scripts (scan shift simulation, four-state check, Vt mix, clock-gated share, outline and pins, clock skew);
 - the RTL change for the `result_ready` path and the clock tree's gated branches (runs/backend_first_pass.rst);
