@@ -35,6 +35,30 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# LEAF BUFFERS
+# The tree builder leaves some leaf buffers 50 um and more from their sinks, which gave leaf
+# nets of 250 ps transition. Every buffer that drives no other buffer is moved to the centre of
+# its sinks and legalized with the rest.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set sinks [lsearch -all -inline -not -exact [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+  if {![llength $sinks]} continue
+  set leaf 1
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  if {$leaf} {
+    $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  }
+}
+
 # ROOT BUFFERS
 # The tree's root buffer goes beside the clock pin, so that the port drives no long wire.
 set core [$block getCoreArea]

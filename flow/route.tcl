@@ -36,10 +36,14 @@ check_antennas
 # DETAILED ROUTE
 detailed_route -output_drc $::env(FLOW_BUILD)/route_drc.rpt -droute_end_iter 40 -verbose 1
 
+# The routed database is kept before the fillers, so that a failure after routing costs no
+# second route.
+write_db $::env(FLOW_BUILD)/detailed_route.odb
+
 # FILLERS
-# Fillers carry no metal above the rails, so they go in after routing. Decaps are left out,
-# because their shapes could come too close to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers carry no metal above the rails, so they go in after routing. Each gap takes a filler of
+# its neighbours' Vt. Decaps are left out, because their shapes could come too close to the wires.
+filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
 check_placement -verbose
 
 # SUPPLIES

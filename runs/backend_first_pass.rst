@@ -61,3 +61,8 @@ Not checked
 -----------
 
 Routed timing, antennas, fill, GDS, the scan shift simulation on the final netlist, IR drop, DRC, LVS and every sign-off check after placement.
+
+Completion of the same run
+--------------------------
+
+The run went on after the figures above, with the clock-tree and route stages as now committed, and finished: detailed routing went from 17,827 violations to 0 in six rounds (about 105 minutes at 6 threads, 29 GB peak), and the final database, netlist and GDS were written (the macro is an empty cell, since the kit ships no GDS for it). With extracted parasitics, setup at SS is -124.3 ps (TNS -2,481.6 ps), hold is -7.7 ps at SS and -47.7 ps at FF (mostly scan-in paths between lanes), 249 signal pins exceed 160 ps (worst 271 ps) and the worst clock pin reaches 172 ps. The worst setup paths end on clock-gate enables, whose gates sit about 130 ps ahead of their flops in the tree. The scan shift simulation on the final netlist passes and fails, as it must, on a chain list with two flops swapped. ``signoff`` was not run on these files, and no timing repair ran after routing.
