@@ -3,8 +3,11 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # COARSE AND FINE
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+# State registers keep the RTL's encoding. A one-hot recoding leaves power-up codes that no
+# transition leaves, and the register port's state logic takes the reset as an input, so it
+# would never leave them.
+synth -flatten -nofsm -run :fine {*}$::env(SYNTH_ARGS)
+synth -top $::env(DESIGN_NAME) -nofsm -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print
 yosys rename -wire
@@ -15,7 +18,9 @@ techmap -map $::env(LATCH_MAP_FILE)
 
 # CLOCK GATES
 # Register groups that the RTL left with a load enable get a gate of their own. SE is tied low
-# here and joined to scan_en when the chains are stitched.
+# here and joined to scan_en when the chains are stitched. Groups marked data_enable already sit
+# behind a gate that opens early, and their late load must stay a multiplexer in front of the flop.
+dffunmap -ce-only a:data_enable
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 
 # FLOPS AND LOGIC

@@ -87,6 +87,7 @@ module digne_lpm #(
   wire [63:0]                start_key;
   wire [11:0]                start_tag;
   wire [LANES-1:0]           lane_request_load;
+  wire [LANES-1:0]           lane_request_window;
   wire [LANES*13-1:0]        lane_request_slot;
   wire [LANES-1:0]           lane_granted;
   wire [LANES*2-1:0]         lane_bank_select;
@@ -129,6 +130,7 @@ module digne_lpm #(
         .default_slot    (default_slot),
         .request_load    (lane_request_load[lane]),
         .request_slot    (lane_request_slot[lane*13 +: 13]),
+        .request_window  (lane_request_window[lane]),
         .granted         (lane_granted[lane]),
         .read_data       (lane_read_data[lane*SLOT_BITS +: SLOT_BITS]),
         .idle            (lane_idle[lane]),
@@ -151,6 +153,7 @@ module digne_lpm #(
     .reset            (core_reset),
     .scan_en          (scan_en),
     .load             (lane_request_load),
+    .load_window      (lane_request_window),
     .load_slot        (lane_request_slot),
     .bank_grant       (bank_grant),
     .pending          (request_pending),

@@ -125,16 +125,21 @@ module lpm_ahb_port (
   wire address_load = start & is_word & ~reset;
   wire address_clk;
 
+  // An address phase is taken only while ready_out is high, so the gate
+  // follows that flop and the bus inputs select the data.
   lpm_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (address_load),
+    .enable      (ready_out),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 
+  (* data_enable *)
   always @(posedge address_clk) begin
-    word_held  <= ahb_haddr[11:2];
-    write_held <= ahb_hwrite;
+    if (address_load) begin
+      word_held  <= ahb_haddr[11:2];
+      write_held <= ahb_hwrite;
+    end
   end
 
   // WRITE DATA REGISTER

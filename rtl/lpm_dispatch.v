@@ -58,16 +58,21 @@ module lpm_dispatch #(
   reg  [11:0] tag_q;
   wire        input_clk;
 
+  // The gate follows the registered ready, and the handshake from the port
+  // selects the data, so that no port path ends on the gate.
   lpm_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (ready_q),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
+  (* data_enable *)
   always @(posedge input_clk) begin
-    key_q <= lookup_key;
-    tag_q <= lookup_tag;
+    if (accept) begin
+      key_q <= lookup_key;
+      tag_q <= lookup_tag;
+    end
   end
 
   // LANE START

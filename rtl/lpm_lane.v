@@ -15,6 +15,7 @@ module lpm_lane (
 
   output         request_load,
   output [12:0]  request_slot,
+  output         request_window,
   input          granted,
   input  [116:0] read_data,
 
@@ -153,21 +154,30 @@ module lpm_lane (
   // Every request sets the hit flag, so a route found in stage C is already
   // the result and needs no load. Only the fallback loads a result. The read
   // kind flags ride in the same group and matter only in wait and step.
+  // The load settles late in stage C, after the route match. The gate opens
+  // for the whole window in which a load can come, and the load itself
+  // selects the data, so it meets a flop's setup instead of the gate's.
   wire [12:0] fallback_slot = default_present ? default_slot : 13'd0;
+  wire        slot_load = request_load | fall_back;
   wire        slot_clk;
+
+  assign request_window = idle_q | step_q;
 
   lpm_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (request_load | fall_back),
+    .enable      (request_window),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
 
+  (* data_enable *)
   always @(posedge slot_clk) begin
-    slot_q <= request_load ? request_slot : fallback_slot;
-    hit_q <= request_load | default_present;
-    route_q <= node_step ? child_link[13] : (step_q | root_link[13]);
-    cover_q <= route_step;
+    if (slot_load) begin
+      slot_q <= request_load ? request_slot : fallback_slot;
+      hit_q <= request_load | default_present;
+      route_q <= node_step ? child_link[13] : (step_q | root_link[13]);
+      cover_q <= route_step;
+    end
   end
 
   assign idle = idle_q;

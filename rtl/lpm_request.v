@@ -7,6 +7,7 @@ module lpm_request #(
   input                  scan_en,
 
   input  [LANES-1:0]     load,
+  input  [LANES-1:0]     load_window,
   input  [LANES*13-1:0]  load_slot,
   input  [4*LANES-1:0]   bank_grant,
 
@@ -42,15 +43,19 @@ module lpm_request #(
       reg  [12:0] slot_q;
       wire        slot_clk;
 
+      // The load comes late from the lane's stage C, so it selects the data
+      // while the gate follows the lane's load window.
       lpm_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (load[lane]),
+        .enable      (load_window[lane]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
 
+      (* data_enable *)
       always @(posedge slot_clk) begin
-        slot_q <= load_slot[lane*13 +: 13];
+        if (load[lane])
+          slot_q <= load_slot[lane*13 +: 13];
       end
 
       assign pending_slot[lane*13 +: 13] = slot_q;

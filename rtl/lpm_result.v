@@ -63,23 +63,27 @@ module lpm_result #(
   assign result_accept = result_valid & result_ready;
 
   wire room = ~valid_q | result_accept;
-  wire move = room & (|lane_done);
+  wire any_done = |lane_done;
+  wire move = room & any_done;
 
   assign lane_take = pick & {LANES{room}};
 
+  // The move depends on result_ready, which arrives late from the port. The
+  // gates open whenever a lane is done, and the move selects the data.
   wire priority_clk;
 
   lpm_clock_gate u_priority_gate (
     .clk         (clk),
-    .enable      (move | reset),
+    .enable      (any_done | reset),
     .test_enable (scan_en),
     .gated_clk   (priority_clk)
   );
 
+  (* data_enable *)
   always @(posedge priority_clk) begin
     if (reset)
       priority_q <= {LANES{1'b0}};
-    else
+    else if (move)
       priority_q <= above(pick);
   end
 
@@ -114,15 +118,18 @@ module lpm_result #(
 
   lpm_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (any_done),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
+  (* data_enable *)
   always @(posedge result_clk) begin
-    tag_q <= chosen_tag;
-    slot_q <= chosen_slot;
-    hit_q <= chosen_hit;
+    if (move) begin
+      tag_q <= chosen_tag;
+      slot_q <= chosen_slot;
+      hit_q <= chosen_hit;
+    end
   end
 
   assign result_tag = tag_q;

@@ -928,19 +928,25 @@ module lpm_update #(
   assign busy = (state_q != S_IDLE) & (state_q != S_RESPOND);
 
   // COMMAND
+  // In idle the gate opens without waiting for update_valid, which comes
+  // late from the port, and the load selects the data.
   wire command_clk;
+  wire command_window = (state_q == S_IDLE) | key_load;
 
   lpm_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (key_load),
+    .enable      (command_window),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
   // The mask settles in the decode cycle, when length_q holds the command.
+  (* data_enable *)
   always @(posedge command_clk) begin
-    key_q <= key_next;
-    mask_q <= length_mask;
+    if (key_load) begin
+      key_q <= key_next;
+      mask_q <= length_mask;
+    end
     if (command_load) begin
       op_q <= update_op;
       length_q <= update_length;
