@@ -18,7 +18,7 @@ set core_in [get_ports {lookup_valid lookup_key[*] lookup_tag[*] result_ready up
 set core_out [get_ports {lookup_ready result_valid result_tag[*] result_slot[*] result_hit update_ready response_valid response_slot[*] response_status[*]}]
 set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set scan_in [get_ports {scan_in[*] scan_en scan_mode}]
+set scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_en scan_mode}]
 set scan_out [get_ports {scan_out[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 $core_out
@@ -62,8 +62,21 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_out
 
 # SCAN
 # The scan ports carry nothing in this mode. Zero delays keep stitched chain ends constrained
-# without binding them to the functional period.
+# without binding them to the functional period. Chain 11 starts on a fabric flop.
 set_input_delay {*}$core_outside -max 0 $scan_in
 set_input_delay {*}$core_outside -min 0 $scan_in
+set_input_delay {*}$fabric_outside -max 0 [get_ports {scan_in[11]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$core_outside -max 0 $scan_out
 set_output_delay {*}$core_outside -min 0 $scan_out
+
+# LOCKUP LATCH
+# Chain 11 passes from its fabric flops to its core flops through a lockup latch, which exists
+# once the chains are stitched. With scan_en low the latch carries nothing, and its path into
+# the core domain is bounded like the register bridge's crossings.
+set lockup [get_cells -quiet scan_lockup_*]
+if {[llength $lockup]} {
+  set_max_delay -ignore_clock_latency 1119.8 -from $lockup
+  # See the lockup latch above.
+  set_false_path -hold -from $lockup
+}

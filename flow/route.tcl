@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] corners.tcl]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_constraints.tcl]
-source [file join [file dirname [info script]] scan_constraints.tcl]
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE

@@ -301,7 +301,6 @@ close $chain_file
 # The scan enable now reaches every flop and clock gate, and the stitched wires are new.
 global_connect
 source [file join [file dirname [info script]] read_constraints.tcl]
-source [file join [file dirname [info script]] scan_constraints.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -56,6 +56,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains are stitched after placement; in operation both scan controls are low"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_11"]
+reason = "lockup latch between the fabric and core flops of scan chain 11"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: the slave answers BUSY like IDLE and SEQ like NONSEQ, so only HTRANS[1] is read"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
