@@ -47,6 +47,19 @@ module lpm_ahb_port (
   wire start   = ahb_hsel & ahb_htrans[1] & ahb_hready & ready_out;
   wire is_word = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
 
+  // RESET HISTORY
+  reg reset_held;
+  reg reset_held_twice;
+  reg start_q;
+
+  wire reset_long = reset & reset_held & reset_held_twice;
+
+  always @(posedge clk) begin
+    reset_held       <= reset;
+    reset_held_twice <= reset_held;
+    start_q          <= start;
+  end
+
   // ACKNOWLEDGE
   wire acknowledge_sync;
 
@@ -98,8 +111,14 @@ module lpm_ahb_port (
 
     // In reset an access in flight is cut and a new one is refused, both with
     // ERROR, so that no transfer completes as OKAY without having been done.
+    // From the third reset cycle on, an access cut by the reset has had its
+    // ERROR, and the state follows from the last two address phases alone.
+    // That gives the same states and lets a power-up value leave the state
+    // flops, which a four-state gate-level simulation needs.
     if (reset) begin
-      if (state == ERROR_FIRST)
+      if (reset_long)
+        state_next = start ? ERROR_FIRST : (start_q ? ERROR_SECOND : IDLE);
+      else if (state == ERROR_FIRST)
         state_next = ERROR_SECOND;
       else if (start | ~ready_out)
         state_next = ERROR_FIRST;
