@@ -22,7 +22,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # A stage that fails leaves no output behind to pass for a finished one.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest bitcount trial model bench ci clean FORCE
+.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest bitcount trial model bench ci signoff clean FORCE
 all: place
 
 # STAMPS
@@ -146,11 +146,20 @@ model:
 	$(PYTHON) model/test_lpm_model.py
 
 bench:
-	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench,mutants,coverage
 
 ci: bench gpl early fpcheck fpcheck-selftest
+
+# SIGN-OFF
+# The whole build to GDS, the sign-off command with its figures recorded, and the own checks.
+# The own checks run even when sign-off fails, so that every miss is reported.
+signoff: backend
+	$(SIGNOFF) run signoff/digne_lpm.toml -j $(THREADS) --record; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/flow_lanes10 build/flow_lanes12 build/flow_lanes14
 
 include flow/backend.mk
+include flow/checks.mk

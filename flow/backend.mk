@@ -3,10 +3,10 @@
 KLAYOUT ?= klayout
 
 BACKEND = build/backend
-BACKEND_SETTINGS = flow/corners.tcl flow/read_constraints.tcl flow/scan_constraints.tcl \
+BACKEND_SETTINGS = flow/corners.tcl flow/read_constraints.tcl \
   flow/stage_report.tcl flow/checks.tcl $(CONSTRAINTS) $(SETTINGS)
 
-.PHONY: scan cts route finish gds layout-image scan-sim scan-sim-selftest backend
+.PHONY: scan cts route route-eco finish gds layout-image scan-sim scan-sim-selftest backend
 
 define backend_stage
 	cd $(BACKEND) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) PLACED_ODB=$(CURDIR)/$(BUILD)/placed.odb \
@@ -30,15 +30,21 @@ $(BACKEND)/route.sha256: FORCE
 $(BACKEND)/route.odb: $(BACKEND)/cts.odb $(BACKEND)/route.sha256
 	$(call backend_stage,route)
 
+$(BACKEND)/route_eco.sha256: FORCE
+	$(call stamp,$(BACKEND)/route.odb flow/route_eco.tcl $(BACKEND_SETTINGS))
+$(BACKEND)/route_eco.odb: $(BACKEND)/route.odb $(BACKEND)/route_eco.sha256
+	$(call backend_stage,route_eco)
+
 $(BACKEND)/finish.sha256: FORCE
-	$(call stamp,$(BACKEND)/route.odb flow/finish.tcl $(SETTINGS))
-$(BACKEND)/final.odb: $(BACKEND)/route.odb $(BACKEND)/finish.sha256
+	$(call stamp,$(BACKEND)/route_eco.odb flow/finish.tcl $(SETTINGS))
+$(BACKEND)/final.odb: $(BACKEND)/route_eco.odb $(BACKEND)/finish.sha256
 	$(call backend_stage,finish)
-$(BACKEND)/final.def $(BACKEND)/final.v: $(BACKEND)/final.odb
+$(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.spef: $(BACKEND)/final.odb
 
 scan: $(BACKEND)/scan.odb
 cts: $(BACKEND)/cts.odb
 route: $(BACKEND)/route.odb
+route-eco: $(BACKEND)/route_eco.odb
 finish: $(BACKEND)/final.odb
 
 # GDS

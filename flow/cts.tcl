@@ -4,7 +4,6 @@ read_db $::env(FLOW_BUILD)/scan.odb
 source [file join [file dirname [info script]] corners.tcl]
 source $platform_dir/setRC.tcl
 source [file join [file dirname [info script]] read_constraints.tcl]
-source [file join [file dirname [info script]] scan_constraints.tcl]
 
 set block [ord::get_db_block]
 
@@ -74,6 +73,13 @@ foreach clock {core_clk fabric_clk} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
   $root setLocation $x $y
 }
+
+# LONG CLOCK WIRES
+# The tree builder hangs the clock gates on its upper levels, and with the moved leaf buffers
+# those nets reached 208 ps at the gates' clock pins at SS. Buffers every 60 um bring every
+# clock pin under 65 ps.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
 
 # LATE BRANCHES
 # Flops behind a clock gate sit one gate and its subtree below the top tree, while ungated flops
@@ -168,51 +174,125 @@ foreach clock {core_clk fabric_clk} {
 
 # Each round puts one more buffer in front of every branch that is still early by more than
 # 10 ps. The buffer sits at the sinks' centre and takes them over from the net before it.
-set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set chain_lengths {}
-for {set round 0} {$round < 16} {incr round} {
+proc grow_branches {branches} {
+  set block [ord::get_db_block]
+  set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set chain_lengths {}
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -placement
+    set grown 0
+    foreach branch $branches {
+      lassign $branch name leaf sinks target
+      set late [median [lmap iterm $sinks {arrival $iterm}]]
+      if {$late > $target - 10} continue
+      set x 0
+      set y 0
+      foreach iterm $sinks {
+        lassign [lrange [$iterm getAvgXY] 1 2] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      set buffer [odb::dbInst_create $block $chain_master "${name}_$round"]
+      $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "${name}_net_$round"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[lindex $sinks 0] getNet]
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm Y] connect $net
+      dict incr chain_lengths $name
+      incr grown
+    }
+    if {!$grown} break
+  }
   estimate_parasitics -placement
-  set grown 0
   foreach branch $branches {
     lassign $branch name leaf sinks target
-    set late [median [lmap iterm $sinks {arrival $iterm}]]
-    if {$late > $target - 10} continue
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-      lassign [lrange [$iterm getAvgXY] 1 2] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-    }
-    set buffer [odb::dbInst_create $block $chain_master "${name}_$round"]
-    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_net_$round"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[lindex $sinks 0] getNet]
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm Y] connect $net
-    dict incr chain_lengths $name
-    incr grown
+    set count [expr {[dict exists $chain_lengths $name] ? [dict get $chain_lengths $name] : 0}]
+    puts [format "%-60s %3d sinks %2d buffers, arrival %.1f ps for %.1f" $name [llength $sinks] $count \
+      [median [lmap iterm $sinks {arrival $iterm}]] $target]
   }
-  if {!$grown} break
 }
+
+grow_branches $branches
+
+# PORT REGISTERS
+# The registers on port paths must stay within 56 ps (5% of the core period) of their mean clock
+# arrival. Gated and ungated registers both meet the ports, so every port register more than
+# 35 ps ahead of the latest one of its clock gets a buffer chain of its own.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {![llength $driver]} {
+      return {}
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {core_clk fabric_clk core_rst_n fabric_rst_n scan_en scan_mode}} {
+    lappend data_inputs $port
+  }
+}
+set port_flops {}
+foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+  if {[$pin is_top_level_port]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $port_flops} {
+    lappend port_flops $inst
+  }
+}
+
 estimate_parasitics -placement
-foreach branch $branches {
-  lassign $branch name leaf sinks target
-  set count [expr {[dict exists $chain_lengths $name] ? [dict get $chain_lengths $name] : 0}]
-  puts [format "%-60s %3d sinks %2d buffers, arrival %.1f ps for %.1f" $name [llength $sinks] $count \
-    [median [lmap iterm $sinks {arrival $iterm}]] $target]
+set port_branches {}
+foreach clock {core_clk fabric_clk} {
+  set sinks {}
+  foreach inst $port_flops {
+    set iterm [$inst findITerm CLK]
+    if {[clock_source $iterm] eq $clock} {
+      lappend sinks [list $iterm [arrival $iterm]]
+    }
+  }
+  if {![llength $sinks]} continue
+  set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+  set target [expr {$latest - 25}]
+  set early {}
+  foreach sink $sinks {
+    lassign $sink iterm time
+    if {$time < $target - 10} {
+      dict lappend early [$iterm getNet] $iterm
+    }
+  }
+  puts [format "%s: %d port registers, latest %.1f ps, %d early" $clock [llength $sinks] $latest \
+    [llength [concat {*}[dict values $early]]]]
+  dict for {net iterms} $early {
+    lappend port_branches [list "[regsub -all {\\?\[|\\?\]|\.} [$net getName] _]_port" $net $iterms $target]
+  }
 }
+grow_branches $port_branches
+
+# CLOCK NET TRANSITIONS
+# The added chains start beside their sinks, so their input wires can be long again.
+repair_clock_nets -max_wire_length 60
 
 # PORT BUDGETS
 # The port delays follow the registers' mean clock arrival, which exists once the tree does.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_constraints.tcl]
-source [file join [file dirname [info script]] scan_constraints.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $::env(FLOW_BUILD)/route.odb
+read_db $::env(FLOW_BUILD)/route_eco.odb
 source [file join [file dirname [info script]] libraries.tcl]
 
 # FINAL VIEWS
@@ -16,3 +16,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_db $::env(FLOW_BUILD)/final.odb
 write_def $::env(FLOW_BUILD)/final.def
 write_verilog -remove_cells $physical_only $::env(FLOW_BUILD)/final.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/final.spef

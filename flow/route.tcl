@@ -17,11 +17,13 @@ global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_BUILD
 
 # REPAIR ON GLOBAL ROUTES
 # Transitions and hold are repaired here, setup is not. Setup repair inside the incremental
-# global route stopped with GRT-0229 (edge usage 65535) after 500 passes.
+# global route stopped with GRT-0229 (edge usage 65535) after 500 passes. The hold margin is
+# 15 ps because the first routed database lost up to 48 ps of hold against these estimates.
+# What remains is repaired after detailed routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/congestion_repair.rpt
 estimate_parasitics -global_routing

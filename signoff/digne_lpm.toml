@@ -49,6 +49,15 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# In func the scan ports carry nothing, and the SDC gives them zero delays.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# CHECKS
+# Target, log, and the key for a miss line that names none. A self-test has no key, because it
+# must pass.
+CHECKS = [
+    ("xcheck", "build/checks/xcheck.log", None),
+    ("xcheck-selftest", None, None),
+    ("layout-checks", "build/checks/layout_checks.log", None),
+    ("layout-checks-selftest", None, None),
+    ("clock-checks", "build/checks/clock_checks.log", None),
+    ("clock-checks-selftest", None, None),
+    ("scan-sim", "build/backend/scan_sim.log", "scan_chains"),
+    ("scan-sim-selftest", None, None),
+    ("fpcheck-final", "build/checks/fpcheck_final.log", "floorplan"),
+    ("fpcheck-selftest", None, None),
+]
+KEYED_MISS = re.compile(r"^MISS ([a-z_]+) ")
+
+
+def pending_keys(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and not line.startswith("#") and ":" not in fields[0]:
+            keys.add(fields[0])
+    return keys
+
+
+def missed_keys(log, default_key):
+    if not log or not Path(log).exists():
+        return None
+    keys = set()
+    for line in Path(log).read_text().splitlines():
+        match = KEYED_MISS.match(line)
+        if match and default_key is None:
+            keys.add(match.group(1))
+        elif line.startswith("MISS") and default_key is not None:
+            keys.add(default_key)
+        elif default_key == "scan_chains" and "mismatch" in line:
+            keys.add(default_key)
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--make", default="make")
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+
+    pending = pending_keys(args.pending) if Path(args.pending).exists() else set()
+    failed = []
+    for target, log, default_key in CHECKS:
+        if args.only and target not in args.only:
+            continue
+        result = subprocess.run([args.make, "--no-print-directory", target])
+        if result.returncode == 0:
+            print(f"PASS  {target}")
+            continue
+        keys = missed_keys(log, default_key)
+        if not keys:
+            print(f"FAIL  {target}: failed without a miss that names a key (it could not run)")
+            failed.append(target)
+        elif keys <= pending:
+            print(f"OPEN  {target}: {', '.join(sorted(keys))} in signoff/pending")
+        else:
+            print(f"FAIL  {target}: {', '.join(sorted(keys - pending))} missed and not in signoff/pending")
+            failed.append(target)
+
+    if failed:
+        print(f"own checks failed: {' '.join(failed)}")
+        return 1
+    print("own checks passed or open")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
