@@ -151,9 +151,10 @@ bench:
 ci: bench gpl early fpcheck fpcheck-selftest
 
 # SIGN-OFF
-# The whole build to GDS, the sign-off command with its figures recorded, and the own checks.
+# The whole build to GDS with the hand-off views, the sign-off command with its figures recorded,
+# and the own checks.
 # The own checks run even when sign-off fails, so that every miss is reported.
-signoff: backend
+signoff: backend views
 	$(SIGNOFF) run signoff/digne_lpm.toml -j $(THREADS) --record; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -163,3 +164,4 @@ clean:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
