@@ -152,8 +152,7 @@ ci: bench gpl early fpcheck fpcheck-selftest
 
 # SIGN-OFF
 # The whole build to GDS with the hand-off views, the sign-off command with its figures recorded,
-# and the own checks.
-# The own checks run even when sign-off fails, so that every miss is reported.
+# and the own checks, which run even when sign-off fails, so that every miss is reported.
 signoff: backend views
 	$(SIGNOFF) run signoff/digne_lpm.toml -j $(THREADS) --record; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -212,6 +212,18 @@ Clocks, resets and test
 * State registers keep their RTL encoding in synthesis. The AHB port's state logic takes the reset as an input, and a one-hot recoding left power-up codes that no transition leaves.
 * Full scan in 12 chains. Chains 0 to 10 hold core flops, and chain 11 holds the fabric flops followed by core flops behind a lockup latch. The scan ports stand in the RTL with the outputs tied low until the chains are stitched after placement.
 
+Clock tree
+----------
+
+Both clocks enter on the west edge, and each tree's root buffer sits beside its pin. The tree is built on M5 wire (19 ohm/um against the platform's 51 for clock estimates) with BUFx4 to BUFx12 and clusters of at most 24 sinks within 40 um. Nine in ten flops sit behind clock gates, one gate and its subtree below the top tree, so the rest is made to match them:
+
+* The macros' clock pins are taken off before the tree is built, because the tree builder would give them a tree of their own that arrives well ahead of the flops, and are put on the nearest top-tree leaf afterwards with a buffer chain to the median arrival of the gated flops. Their offset against the flops is therefore zero, and macro input hold (50 ps) is checked at FF by sign-off's hold check.
+* Ungated flops on a top-tree leaf get a buffer chain to the same median.
+* Registers on port paths must lie within 56 ps (5% of the core period) of their mean arrival, because the port budgets count from that mean. Each one more than 35 ps ahead of the latest port register of its clock gets a buffer chain of its own.
+* Clock wires longer than 60 um are buffered, before and after the chains, so that every clock pin stays under 80 ps at SS.
+
+Each chain grows one BUFx4 at a time, placed at its sinks' centre, until it is within 10 ps of its target at SS with placement parasitics.
+
 The macro model
 ---------------
 
@@ -220,7 +232,7 @@ The kit's simulation model of fakeram7_2048x39 ORs each write into the old word,
 Floorplan
 ---------
 
-The outline follows from the synthesized area: core area = (standard cells + macros) / 0.52, with an aspect of 1.25:1 and the long side north. At ``LANES`` = 14 synthesis gives 4,132 um2 of standard cells and the twelve macros take 12 x 20.33 x 166.6 = 40,644 um2, so the core is 86,108 um2, or 328.1 x 262.4 um. The die adds a margin of 2.16 um (40 sites, 8 rows) on every side.
+The outline follows from the synthesized area: core area = (standard cells + macros) / 0.52, with an aspect of 1.25:1 and the long side north. At ``LANES`` = 14 the frozen RTL synthesizes to 4,181.0 um2 of standard cells and the twelve macros take 12 x 20.33 x 166.6 = 40,644 um2, so the core is 86,239 um2, or 328.27 x 262.71 um, and the die 332.59 x 267.03 um (88,810 um2). The die adds a margin of 2.16 um (40 sites, 8 rows) on every side.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +241,8 @@ The outline follows from the synthesized area: core area = (standard cells + mac
      - value
      - derivation
    * - core
-     - 328.10 x 262.44 um
-     - (4,132 + 40,644) um2 / 0.52 at 1.25:1
+     - 328.27 x 262.71 um
+     - (4,181 + 40,644) um2 / 0.52 at 1.25:1
    * - pin channel
      - 13.284 um (246 sites)
      - 184 pin wires turn north on M3, using every second 0.036 um track: 184 x 2 x 0.036 = 13.25 um
@@ -238,17 +250,17 @@ The outline follows from the synthesized area: core area = (standard cells + mac
      - 323.66 um
      - 12 x 20.33 um + 6 x 13.284 um, flush with the south and east core edges
    * - logic column
-     - 4.44 um
+     - 4.61 um
      - the rest of the core width, at the south-west corner
    * - band above the macros
-     - 94.76 um
-     - 262.44 - 166.6 um, less a 1.08 um keep-out (four rows) above the macros
+     - 95.03 um
+     - 262.71 - 166.6 um, less a 1.08 um keep-out (four rows) above the macros
    * - side keep-out
      - 0.54 um
      - on both sides of each macro
 
 * The macros stand upright in one row along the south edge in face-to-face pairs: MY (pins east), channel, R0 (pins west). Pairs abut back to back, so there are six pin channels and none at the pairs' backs. Both orientations put the clock, enable, write-enable and address pins in the top 26 um of the macro, beside the logic band, and ``rd_out`` in the bottom 67 um. Bank b is macros 3b to 3b+2 from west to east, columns A, B and C in that order.
-* Six channels of 15 um would need 334.7 um of core width against 328.1 um, so the channels are 13.3 um wide and keep their rows. A routing-only channel would leave the write-data pins, 28 to 96 um below the macro top, more than 30 um from any cell. Each row segment in a channel ends in two tap cells, so those short rows are tapped like the others.
+* Six channels of 15 um would need 334.7 um of core width against 328.3 um, so the channels are 13.3 um wide and keep their rows. A routing-only channel would leave the write-data pins, 28 to 96 um below the macro top, more than 30 um from any cell. Each row segment in a channel ends in two tap cells, so those short rows are tapped like the others.
 * The band above the macros holds the logic. Port registers, the dispatcher and the result collector sit under their north pins, the update engine and allocator in the north-west beside the update pins, the register port at the west edge, the lanes across the middle of the band, and the request registers and arbiters in a strip just above the macros. The placer finds these positions from the connectivity. No region or fence is used.
 * Pins: the four data interfaces on the north edge in the order of the interface note (M5), the register port, clocks and resets on the west edge (M4), and scan on the south edge under the logic column (M5). The list lives in the flow's pin file, which the pin stage and the floorplan check both read.
 * Power: M1 and M2 rails (0.018 um at 0.54 um pitch), M5 straps of 0.12 um and M6 straps of 0.288 um, both at 5.4 um pitch over the whole core including the macros, which connect through their M4 stripes, and M7 straps of 0.544 um at 10.8 um pitch as the block's supply pins. The M6 to M7 vias use a cut pitch of 0.078 um. Signals route on M1 to M7.
@@ -306,7 +318,7 @@ At SS, 0.63 V and 100 C, with 5% OCV (10% on the macros, which have a typical vi
    * - path
      - budget
      - plan estimate
-     - placed (``make place``, ideal clocks)
+     - placed (``make place``, ideal clocks, frozen RTL)
    * - stage C: read register, key-bit select, child select, request register
      - 1,086 ps
      - 550 ps
@@ -314,11 +326,11 @@ At SS, 0.63 V and 100 C, with 5% OCV (10% on the macros, which have a typical vi
    * - stage R: request register, arbiter, address multiplexer, macro pins
      - 1,086 ps less 50 ps macro setup
      - 750 ps
-     - 904 ps arrival, +131.8 ps
+     - 940 ps arrival, +95.6 ps
    * - grant: request registers to the registered grant
      - 1,086 ps
      - not estimated
-     - +395.9 ps
+     - +437.0 ps
    * - lookup input to first flop
      - 1,120 - 420 - 34 ps
      - 100 ps
@@ -328,9 +340,30 @@ At SS, 0.63 V and 100 C, with 5% OCV (10% on the macros, which have a typical vi
      - 300 ps
      - met
 
-The worst placed path runs from ``result_ready`` through the result collector's take into the allocator's in-flight masks, at +20.6 ps. It is the first candidate for a register after the clock tree.
+The worst placed path runs from ``result_ready`` through the result collector's take into the allocator's quarantine flags, at +9.5 ps. After the clock tree the registers on port paths are balanced to within 35 ps of each other, so the port budget and this path keep their relation.
 
 Size
 ----
 
 The first synthesis gave 26,070, 30,189 and 33,910 cells at ``LANES`` 10, 12 and 14, so ``LANES`` is 14, the count nearest the planned 48,000. The remaining gap of 14,090 cells is not padded: the flop count matches the plan (4,219 at 12 lanes against 4,040), and ASAP7 synthesis gives about 7 cells a flop where 48,000 would need 12. The planned size is corrected to the measured one.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9559f2c. Its last changes came from the first routed database and the first full sign-off run: data enables behind early-opening clock gates for the loads that settle late (the worst setup paths ended on gate enables), state registers kept in their RTL encoding, and the AHB port's state logic made to leave a power-up value during reset (gate-level simulation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cells (``LANES`` 14)
+     - 34,131
+   * - synthesized standard-cell area
+     - 4,181.0 um2 (44,423 um2 with the macros)
+   * - core at 52% utilization and 1.25:1
+     - 328.27 x 262.71 um, 86,239 um2
+   * - die with the 2.16 um margin
+     - 332.59 x 267.03 um, 88,810 um2
+
+A later RTL change needs a reason from a report, a review or a failing test.
