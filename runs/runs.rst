@@ -47,7 +47,7 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 4,132 um2 synthesized
      - placement_lanes14.rst
    * - scan and clock tree, LANES 14
-     - this commit's flow/backend.mk
+     - ba8cac6
      - clock tree with repair
      - -69.6 ps
      - -116.5 ps
@@ -57,15 +57,25 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 
      - backend_first_pass.rst
    * - global and detailed route, LANES 14
-     - this commit's flow/backend.mk
-     - detailed route, not finished
-     - 
-     - 
-     - 
+     - ba8cac6
+     - detailed route, finished
+     - -124.3 ps
+     - -2,481.6 ps
+     - -7.7 ps SS, -47.7 ps FF
      - 0
-     - about 3,000 in the second round
+     - 0
      - 
      - backend_first_pass.rst
+   * - first full sign-off run (first routed database)
+     - 1b24639 layout
+     - signoff run, all checks
+     - -467.9 ps (scan_in[11])
+     - 
+     - -150.7 ps (lockup latch)
+     - 
+     - 0 (drc passed)
+     - 5,242.2 um2
+     - signoff_first_full.rst
    * - bench, LANES 12
      - 249a391
      - RTL simulation
@@ -86,5 +96,55 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 
      - 
      - bench.rst
+   * - placement, frozen RTL
+     - d2a25dc
+     - placement with repair
+     - +9.5 ps
+     - 0
+     - 
+     - 
+     - 
+     - 4,181.0 um2 synthesized
+     - backend_second_pass.rst
+   * - clock tree, frozen RTL
+     - d2a25dc
+     - clock tree with repair
+     - +4.3 ps
+     - 0
+     - +4.3 ps SS, +2.7 ps FF
+     - 
+     - 
+     - 
+     - backend_second_pass.rst
+   * - detailed route, frozen RTL
+     - d2a25dc
+     - detailed route, finished
+     - -133.8 ps
+     - -4,201.2 ps
+     - -10.8 ps SS, -27.0 ps FF
+     - 0
+     - 0
+     - 
+     - backend_second_pass.rst
+   * - repair after routing, first round
+     - d2a25dc
+     - route_eco, finished
+     - -35.9 ps
+     - -655.3 ps
+     - +20.9 ps SS, +7.6 ps FF
+     - 0
+     - 0
+     - 
+     - backend_second_pass.rst
+   * - full sign-off run, frozen RTL
+     - e2a2f30
+     - signoff run, all checks, both modes
+     - -35.9 ps
+     - -655.3 ps
+     - +19.6 ps SS, +4.8 ps FF
+     - 0
+     - 0 (drc passed)
+     - 5,429.5 um2
+     - backend_second_pass.rst
 
 Empty cells are figures that the stage does not produce.

@@ -182,8 +182,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
         miss "net [$net getName] is routed on [$layer getName], above M7"
         break

@@ -2,40 +2,50 @@
 
 Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in ASAP7 at 893 MHz. It holds up to 8,192 routes with 64-bit keys as a path-compressed binary tree in four banks of three fakeram7_2048x39 macros, answers lookups with 14 search lanes, and takes insert, delete and find commands through an update engine that changes the tree under running lookups. An AHB-Lite port on a 400 MHz fabric clock gives status and counters. The specification is in `doc/plan.rst` (tree rules, pipeline, clocking, floorplan) and `doc/interface.rst` (ports, registers, pin order).
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
 ## Status
 
-The base revision is not signed off. The RTL, model and testbench are complete at full size, and the flow runs through placement in CI. Scan insertion, the clock tree and global routing have run once; detailed routing had not converged when the last run was stopped, so there is no GDS and no full sign-off run yet.
+The base revision is routed and streamed, and its full sign-off run ends SIGNOFF OPEN: 24 checks pass (among them equivalence, gate-level simulation, crossings, DRC, LVS, power and IR drop), and every item of the four that miss (slack, clocks, electrical, sdc) stands in `signoff/pending` with its figure and cause. The design is therefore not signed off. The misses are setup at SS (-35.9 ps on 27 endpoints), 55 signal pins over 160 ps, the port-register skew at SS and two clock pins at TT, all from the routed clock tree and the single post-route repair round, and the scan ports' zero budgets in func. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
+
+The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 8,192 routes, full only at 8,192 | 8,192 done, then full, with and without the default route | bench `+test=full`, `+test=full_default` |
-| at most 8.0 cycles per lookup at 20 reads or more | 7.04 cycles at 22.2 reads | signoff `--only lock,design,bench`, commit 46dfd8f |
+| at most 8.0 cycles per lookup at 20 reads or more | 7.04 cycles at 22.2 reads | sign-off run of the frozen design |
 | result within 3n + 4 cycles | 3n + 3 on isolated lookups | bench `+test=basic` |
-| about 48,000 cells, `LANES` 10 to 14 | 33,910 at `LANES` 14 (synthesis), 35,971 after placement repair | `make trial`, `make place` |
-| core clock 1.1198 ns at SS with 5% OCV | placed WNS +20.6 ps, TNS 0 (ideal clocks) | `make place`, commit b92776a |
-| SLVT at most 25% of instances | 5.2% after placement | `make place` |
-| outline 52% utilization, 1.25:1 | 328.10 x 262.44 um core, 52.0%, 1.250 | `make floorplan` |
-| mutants 26 of 30 caught, 14 of 20 in control | 27 of 30 and 20 of 20 | signoff `--only lock,design,bench,mutants,coverage`, commit dc5646b |
-| coverage of lines and branches at least 90% | passed | the same run |
-| setup at SS after the clock tree | -69.6 ps, TNS -116.5 ps (from `result_ready`) | `make cts`, runs/backend_first_pass.rst |
-| hold at SS and FF after the clock tree | +11.5 ps, +2.9 ps | the same run |
-| clock nets at most 80 ps transition | 165.7 ps at one gated branch | the same run |
-| 12 scan chains within 10% | 393 to 394 flops each | `make scan` |
-| routing without overflow | global route: no overflow; detailed route not finished | `make route` |
-| routed setup and hold in both modes, IR drop, DRC, LVS | not run | |
+| about 48,000 cells, `LANES` 10 to 14 | 34,131 at `LANES` 14 after synthesis, 29% under the estimate without padding | `make synth`, runs/synthesis_trial.rst |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | -35.9 ps, 27 endpoints (func); TT +194.6 ps, FF +286.9 ps; shift met at every corner | sign-off run, `slack` (pending) |
+| hold at SS and FF, 5 ps uncertainty | +19.6 ps at SS, +4.8 ps at FF, both modes | sign-off run, `slack` |
+| signal transition at most 160 ps | 55 pins over at SS, worst 308 ps | sign-off run, `electrical` (pending) |
+| clock nets at most 80 ps | 20 clock pins over at SS or FF, worst 141.6 ps; sign-off's 60 ps at TT missed at 2 pins | `make own-checks` (pending), `clocks` (pending) |
+| port registers within sign-off's skew window | 65.3 ps against 56 ps at SS (30 of 475 registers), met at TT and FF | sign-off run, `clocks` (pending) |
+| IR drop at most 2% per rail, 3 mW per macro | 0.54% VDD, 0.56% VSS, supplies at the M7 pins (estimate: typical-only macro) | sign-off run, `ir` |
+| power on the workload | 71.4 mW at TT (estimate) | sign-off run, `power` |
+| DRC and LVS | passed (DRC on 184 of 918 windows; LVS traces metal to the cell pins) | sign-off run, `drc`, `lvs` |
+| SLVT at most 25% of instances | 5.3% of 42,252 logic instances | `make own-checks` |
+| clock-gated share (plan: at least 80%) | 94.9% of 4,718 flops | `make own-checks` |
+| no control output unknown after reset | none, on the RTL and the final netlist (Icarus, four-state) | `make own-checks` |
+| 12 scan chains within 10%, shift through every chain | 393 to 394 flops, shift simulation passes on the final netlist | `make scan`, `make own-checks` |
+| outline 52% utilization, 1.25:1, pins and orientation | 328.27 x 262.71 um core, 52.0%, 1.250, 198 north pins in order | `make own-checks` (floorplan on the final database) |
+| mutants 26 of 30 caught, 14 of 20 in control | passed (survivors listed below) | sign-off run, `mutants` |
+| coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | sign-off run, `coverage`, also in CI |
 
-Figures come from the commits named in the table, and the back-end figures from the first run of the stages in `flow/backend.mk` as committed with them. The macro has a typical-only Liberty view, so every timing figure through a macro is an estimate.
+Figures come from the build of the frozen RTL (9559f2c) by the stages of commit d2a25dc, and from `make signoff THREADS=8` on it at commit e2a2f30, whose sign-off figures are in `runs/signoff.csv` (placement ran at 4 threads in that build, runs/backend_second_pass.rst). Later commits change no stage input; the floorplan check on the final database ran with the fix to its routed-layer test in the closing commit. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench and mutant check, the constraints and the flow through placement, and the five cases of the second review (doc/design_review.rst, R-1 to R-5).
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests, and the RTL freeze.
 
-Open (nothing stands in `signoff/pending` yet, since no full sign-off run has been made):
+Open (the rows of `signoff/pending`):
 
-- detailed routing, GDS and the full `signoff run` in modes func and shift, with the project's own post-layout scripts (scan shift simulation, four-state check, Vt mix, clock-gated share, outline and pins, clock skew);
-- the RTL change for the `result_ready` path and the clock tree's gated branches (runs/backend_first_pass.rst);
-- coverage joins CI at RTL freeze, which is not declared yet;
-- the cell count stays 29% under the planned 48,000 at the largest accepted lane count, without padding (`runs/synthesis_trial.rst`).
+- setup at SS, the port-register skew and the clock pins: the wide register groups' clock gates are the smallest ICG, and lane 3's read registers are clocked 250 ps after the request registers that they feed; a larger gate on the wide groups and a second post-route repair round with setup margin are the next run;
+- 55 signal pins over 160 ps after the post-route repair, whose estimate had them in range;
+- the scan ports' func budgets, which need a change to the func SDC and a full rerun;
+- the own clock checks: 20 clock pins over 80 ps and a core-clock spread of 251.8 ps against the own target of 112 ps;
+- the clock checks' self-test no longer fails on clock skew for the fabric clock on this database (the weakened branch spreads 100.5 ps, under 112 ps), so `make own-checks` reports it as failed; it stays in as a listed miss;
+- the own floorplan check's routed-layer test has not been seen to fail on a bad input;
+- surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
+- the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
 
 ## Tools
 
@@ -45,27 +55,31 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design, bench and mutants in signoff, the flow through global placement, the early sign-off run, the floorplan check and its self-test |
+| `make ci` | the test command that CI runs: lock, design, bench, mutants and coverage in signoff, the flow through global placement, the early sign-off run, the floorplan check and its self-test |
+| `make signoff` | everything from the RTL to the GDS and the hand-off views, `signoff run` with its figures written to `runs/signoff.csv`, and the own checks |
 | `make model` | the reference model's own tests |
-| `make bench` | signoff's lock, design, bench and mutant checks |
+| `make bench` | signoff's lock, design, bench, mutant and coverage checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving a database under `build/flow` |
+| `make scan`, `make cts`, `make route`, `make route-eco`, `make finish`, `make gds` | the back-end stages under `build/backend` |
+| `make backend` | the back end to GDS, the layout picture and the scan shift simulation with its self-test |
+| `make views` | the hand-off views under `build/views`: GDS, abstract LEF, SS and FF Liberty, netlist, SPEF, SDC |
+| `make own-checks` | the project's own checks (four-state X check, Vt mix, clock-gated share, clock transition and skew, macro clock offset, scan shift, floorplan on the final database) and their self-tests; a miss is open while its key stands in `signoff/pending` |
 | `make trial` | synthesis at `LANES` 10, 12 and 14 |
-| `make scan`, `make cts`, `make route`, `make finish`, `make gds` | the back-end stages under `build/backend` (first pass, not complete) |
 | `make bitcount` | bits between top-level instances |
 
-`build/` is a scratch folder. A stage is redone when the content of its inputs changes.
+Pass `THREADS=8` (the default) to repeat the recorded runs exactly. `build/` is a scratch folder. A stage is redone when the content of its inputs changes.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; top `digne_lpm` |
-| `tb/` | testbench, the macro's simulation model, a clock-gate stand-in for quick simulations |
+| `tb/` | testbench, four-state reset bench, the macro's simulation model, a clock-gate stand-in for quick simulations |
 | `model/` | Python reference model and its tests |
 | `constraints/` | SDC for the modes func and shift |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | floorplan check, bit counts, synthesis report |
+| `flow/` | ORFS synthesis settings, the project's own Tcl stages, the view and check targets |
+| `scripts/` | floorplan, layout and clock checks, X check, scan shift simulation, bit counts, synthesis report |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | plan, interface, design review |
-| `runs/` | run table and records |
+| `runs/` | run table, records, the layout picture and `signoff.csv` |
 | `tests/cases/` | the project's own test inputs |
