@@ -53,7 +53,7 @@ Results
 Sign-off
 --------
 
-``make signoff THREADS=8`` at commit e2a2f30 ran the whole build (every stage up to date), the views, ``signoff run signoff/digne_lpm.toml --record`` and the own checks. The run took 24 minutes at 8 cores: 24 checks passed and slack, clocks, electrical and sdc failed. With those items in ``signoff/pending`` a second run gave the verdict in the README.
+``make signoff THREADS=8`` at commit e2a2f30 ran the whole build (every stage up to date), the views, ``signoff run signoff/digne_lpm.toml --record`` and the own checks. The run took 24 minutes at 8 cores: 24 checks passed and slack, clocks, electrical and sdc failed. With those items in ``signoff/pending`` a second full run (``signoff run signoff/digne_lpm.toml -j 8 --record``, 27 minutes, the same figures) ended ``SIGNOFF OPEN digne_lpm (not signed off): 24 passed; open: slack, clocks, electrical, sdc``. ``make own-checks`` then reported clock transition and clock skew as open and every other check passed, except the clock checks' self-test (see below).
 
 .. code-block:: text
 
@@ -99,4 +99,7 @@ Not checked
 
 * The hold buffers' area was not counted separately (the ECO revision's 8% budget applies to the next revision, not to this one).
 * Placement ran at 4 threads in this pass. A rebuild at ``THREADS=8`` places with 8 and may differ in detail; the later stages ran at 8.
+* The clock checks' self-test no longer fails the way it expects on this database: the weakened fabric branch spreads 100.5 ps, under the 112 ps target, so no clock_skew miss on fabric_clk appears (the macro offset and transition misses do). It stays in and fails, as a listed miss.
+* The floorplan check's routed-layer test has not been seen to fail on a bad input.
+* ``make signoff`` ran in the working build, where every stage was up to date; it has not been run from a clean checkout, which takes about 3.5 hours.
 * The layout picture (``runs/layout.png``) is the GDS drawn by KLayout; the macros have no layout in the kit and show as their pin shapes.

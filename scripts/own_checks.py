@@ -64,7 +64,10 @@ def main():
             print(f"PASS  {target}")
             continue
         keys = missed_keys(log, default_key)
-        if not keys:
+        if log is None:
+            print(f"FAIL  {target}: the self-test did not see its check fail as it should")
+            failed.append(target)
+        elif not keys:
             print(f"FAIL  {target}: failed without a miss that names a key (it could not run)")
             failed.append(target)
         elif keys <= pending:

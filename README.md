@@ -44,6 +44,7 @@ Open (the rows of `signoff/pending`):
 - the own clock checks: 20 clock pins over 80 ps and a core-clock spread of 251.8 ps against the own target of 112 ps;
 - the clock checks' self-test no longer fails on clock skew for the fabric clock on this database (the weakened branch spreads 100.5 ps, under 112 ps), so `make own-checks` reports it as failed; it stays in as a listed miss;
 - the own floorplan check's routed-layer test has not been seen to fail on a bad input;
+- `make signoff` ran in the working build with every stage up to date, not yet from a clean checkout (about 3.5 hours);
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
 
