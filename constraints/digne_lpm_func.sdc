@@ -61,13 +61,15 @@ set_output_delay {*}$fabric_outside -max 1250 $ahb_out
 set_output_delay {*}$fabric_outside -min 0 $ahb_out
 
 # SCAN
-# The scan ports carry nothing in this mode. Zero delays keep stitched chain ends constrained
-# without binding them to the functional period. Chain 11 starts on a fabric flop.
-set_input_delay {*}$core_outside -max 0 $scan_in
+# The scan ports carry nothing in this mode, since scan_en is held low, but the chain ends stay
+# stitched to them. They take the budget of the update and response ports, 400 ps, so that the
+# chain-end paths are timed with room to spare at the functional period. Chain 11 starts on a
+# fabric flop.
+set_input_delay {*}$core_outside -max 400 $scan_in
 set_input_delay {*}$core_outside -min 0 $scan_in
-set_input_delay {*}$fabric_outside -max 0 [get_ports {scan_in[11]}]
+set_input_delay {*}$fabric_outside -max 400 [get_ports {scan_in[11]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$core_outside -max 0 $scan_out
+set_output_delay {*}$core_outside -max 400 $scan_out
 set_output_delay {*}$core_outside -min 0 $scan_out
 
 # LOCKUP LATCH

@@ -316,7 +316,7 @@ Scan
      - in
      - test mode; bypasses the reset synchronizers
 
-In operation both scan controls are held low. Shift runs both clocks at 100 MHz.
+In operation both scan controls are held low, and the scan ports carry nothing; their budgets there are 400 ps in and out against the core clock (``scan_in[11]`` against the fabric clock), those of the update and response ports. Shift runs both clocks at 100 MHz, with 2.0 ns budgets on every port.
 
 North-edge pin order
 --------------------

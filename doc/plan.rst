@@ -207,20 +207,21 @@ Clocks, resets and test
 * Every flip-flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each domain's reset comes from a two-flop synchronizer (``lpm_reset_sync``), bypassed to the pin in ``scan_mode``. A third synchronizer brings the fabric reset into the core domain for the register bridge.
 * A core reset empties the table (root, default route register, high-water counter, free list, quarantine) and drops lookups in flight and the command in progress without results. ``lookup_ready``, ``update_ready``, ``result_valid`` and ``response_valid`` are each gated by the synchronized core reset after their flops, so no handshake completes in a cycle in which the core is in reset.
 * The register bridge uses a request toggle from the AHB side and an acknowledge toggle from the core side, each through a two-flop synchronizer (``lpm_sync``), with the address, data and response held steady across the handshake. The synchronizers have no reset. While the core is in reset, or the fabric reset is seen in the core domain, the core side loads its acknowledge and its record of the last request from the synchronized request and acts on nothing, so an access raised before or during a reset is never replayed after it, and one raised during a core reset ends with ERROR. A fabric reset clears the AHB side and holds the request toggle low.
-* Register groups with a load enable are clocked through ``lpm_clock_gate``, a wrapper of the kit's ICGx1 cell whose test enable is ``scan_en``. Synthesis gates any remaining enabled register the same way. We expect at least 80% of flip-flops to be gated.
+* Register groups with a load enable are clocked through ``lpm_clock_gate``, a wrapper of the kit's ICG cell (ICGx1 from synthesis, sized before the clock tree) whose test enable is ``scan_en``. Synthesis gates any remaining enabled register the same way. We expect at least 80% of flip-flops to be gated.
 * A clock gate sees its clock about 130 ps before the flops that it drives, and its enable needs about 75 ps of setup at SS, so a load that settles late in the cycle does not go to a gate. Such groups have a gate that opens for the whole window in which the load can come, and the load selects the data in front of each flop (attribute ``data_enable``, which synthesis leaves as a multiplexer). This applies to the lanes' slot registers and the request registers (window: lane idle or in stage C), the result register and its priority (window: any lane done), and the three groups loaded from a port handshake: the dispatcher's input register (window: ``lookup_ready``'s flop), the update engine's command register (window: idle) and the AHB address register (window: ``HREADYOUT``'s flop). No port path then ends on a clock gate.
 * State registers keep their RTL encoding in synthesis. The AHB port's state logic takes the reset as an input, and a one-hot recoding left power-up codes that no transition leaves.
-* Full scan in 12 chains. Chains 0 to 10 hold core flops, and chain 11 holds the fabric flops followed by core flops behind a lockup latch. The scan ports stand in the RTL with the outputs tied low until the chains are stitched after placement.
+* Full scan in 12 chains. Chains 0 to 10 hold core flops, and chain 11 holds the fabric flops followed by core flops behind a lockup latch. The scan ports stand in the RTL with the outputs tied low until the chains are stitched after placement. A chain's first and last flops meet the scan ports, so they count among the port registers: each chain starts and ends on the flop nearest its end that is ungated or behind a gate of at most 34 flops, whose clocks arrive with the other port registers.
 
 Clock tree
 ----------
 
-Both clocks enter on the west edge, and each tree's root buffer sits beside its pin. The tree is built on M5 wire (19 ohm/um against the platform's 51 for clock estimates) with BUFx4 to BUFx12 and clusters of at most 24 sinks within 40 um. Nine in ten flops sit behind clock gates, one gate and its subtree below the top tree, so the rest is made to match them:
+Both clocks enter on the west edge, and each tree's root buffer sits beside its pin. Before the tree is built, each clock gate is sized by the flops behind it: ICGx1 up to 8, ICGx2 up to 24, ICGx3 up to 64 and ICGx5 above (the lanes' 117-flop read gates). The tree is built on M5 wire (19 ohm/um against the platform's 51 for clock estimates) with BUFx4 to BUFx12 and clusters of at most 24 sinks within 40 um. Nine in ten flops sit behind clock gates, one gate and its subtree below the top tree, so the rest is made to match them:
 
 * The macros' clock pins are taken off before the tree is built, because the tree builder would give them a tree of their own that arrives well ahead of the flops, and are put on the nearest top-tree leaf afterwards with a buffer chain to the median arrival of the gated flops. Their offset against the flops is therefore zero, and macro input hold (50 ps) is checked at FF by sign-off's hold check.
 * Ungated flops on a top-tree leaf get a buffer chain to the same median.
 * Registers on port paths must lie within 56 ps (5% of the core period) of their mean arrival, because the port budgets count from that mean. Each one more than 35 ps ahead of the latest port register of its clock gets a buffer chain of its own.
 * Clock wires longer than 60 um are buffered, before and after the chains, so that every clock pin stays under 80 ps at SS.
+* The driver of any clock net with a pin over 60 ps at SS takes the next size up, before and after the chains; after routing, each post-route repair round does the same for pins over 66 ps on the extracted parasitics, which keeps TT under its 60 ps limit.
 
 Each chain grows one BUFx4 at a time, placed at its sinks' centre, until it is within 10 ps of its target at SS with placement parasitics.
 

@@ -8,10 +8,11 @@ BACKEND_SETTINGS = flow/corners.tcl flow/read_constraints.tcl \
 
 .PHONY: scan cts route route-eco finish gds layout-image scan-sim scan-sim-selftest backend
 
+# $(1) is the script, $(2) extra environment, $(3) the log's name if not the script's.
 define backend_stage
-	cd $(BACKEND) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) PLACED_ODB=$(CURDIR)/$(BUILD)/placed.odb \
-	  $(OPENROAD) -threads $(THREADS) -no_init -exit $(CURDIR)/flow/$(1).tcl > $(1).log 2>&1 \
-	  || { tail -20 $(1).log; exit 1; }
+	cd $(BACKEND) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) PLACED_ODB=$(CURDIR)/$(BUILD)/placed.odb $(2) \
+	  $(OPENROAD) -threads $(THREADS) -no_init -exit $(CURDIR)/flow/$(1).tcl > $(or $(3),$(1)).log 2>&1 \
+	  || { tail -20 $(or $(3),$(1)).log; exit 1; }
 endef
 
 $(BACKEND)/scan.sha256: FORCE
@@ -21,7 +22,7 @@ $(BACKEND)/scan.odb: $(BUILD)/placed.odb $(BACKEND)/scan.sha256
 $(BACKEND)/chains.txt: $(BACKEND)/scan.odb
 
 $(BACKEND)/cts.sha256: FORCE
-	$(call stamp,$(BACKEND)/scan.odb flow/cts.tcl $(BACKEND_SETTINGS))
+	$(call stamp,$(BACKEND)/scan.odb flow/cts.tcl flow/clock_drivers.tcl $(BACKEND_SETTINGS))
 $(BACKEND)/cts.odb: $(BACKEND)/scan.odb $(BACKEND)/cts.sha256
 	$(call backend_stage,cts)
 
@@ -30,21 +31,28 @@ $(BACKEND)/route.sha256: FORCE
 $(BACKEND)/route.odb: $(BACKEND)/cts.odb $(BACKEND)/route.sha256
 	$(call backend_stage,route)
 
+# Two rounds of post-route repair, each on the extracted database of the stage before.
+ECO_SETTINGS = flow/route_eco.tcl flow/clock_drivers.tcl $(BACKEND_SETTINGS)
 $(BACKEND)/route_eco.sha256: FORCE
-	$(call stamp,$(BACKEND)/route.odb flow/route_eco.tcl $(BACKEND_SETTINGS))
+	$(call stamp,$(BACKEND)/route.odb $(ECO_SETTINGS))
 $(BACKEND)/route_eco.odb: $(BACKEND)/route.odb $(BACKEND)/route_eco.sha256
-	$(call backend_stage,route_eco)
+	$(call backend_stage,route_eco,ECO_ROUND=1)
+
+$(BACKEND)/route_eco2.sha256: FORCE
+	$(call stamp,$(BACKEND)/route_eco.odb $(ECO_SETTINGS))
+$(BACKEND)/route_eco2.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco2.sha256
+	$(call backend_stage,route_eco,ECO_ROUND=2,route_eco2)
 
 $(BACKEND)/finish.sha256: FORCE
-	$(call stamp,$(BACKEND)/route_eco.odb flow/finish.tcl $(SETTINGS))
-$(BACKEND)/final.odb: $(BACKEND)/route_eco.odb $(BACKEND)/finish.sha256
+	$(call stamp,$(BACKEND)/route_eco2.odb flow/finish.tcl $(SETTINGS))
+$(BACKEND)/final.odb: $(BACKEND)/route_eco2.odb $(BACKEND)/finish.sha256
 	$(call backend_stage,finish)
 $(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.spef: $(BACKEND)/final.odb
 
 scan: $(BACKEND)/scan.odb
 cts: $(BACKEND)/cts.odb
 route: $(BACKEND)/route.odb
-route-eco: $(BACKEND)/route_eco.odb
+route-eco: $(BACKEND)/route_eco2.odb
 finish: $(BACKEND)/final.odb
 
 # GDS

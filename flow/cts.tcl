@@ -18,6 +18,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# CLOCK GATES
+# Synthesis gives every clock gate the smallest size. Behind the lanes' 117-flop gates that took
+# 87 ps after routing, and the read registers came 250 ps after the request registers they feed.
+# Each gate is sized by the flops behind it and legalized before the tree is built.
+source [file join [file dirname [info script]] clock_drivers.tcl]
+size_clock_gates
+detailed_placement
+
 # CLOCK TREE
 # The platform's clock wire is 51 ohm/um, while the tree runs on M5 at 19 ohm/um. Clock gates are
 # taken as plain sinks, because their insertion delay gave the gated flops more latency.
@@ -80,6 +88,14 @@ foreach clock {core_clk fabric_clk} {
 # clock pin under 65 ps.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
+
+# CLOCK DRIVERS
+# The driver of every clock net with a pin over 60 ps at SS takes the next size up, twice at most,
+# since routed clock nets came out slower than these estimates.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  if {![upsize_clock_drivers 60.0]} break
+}
 
 # LATE BRANCHES
 # Flops behind a clock gate sit one gate and its subtree below the top tree, while ungated flops
@@ -288,6 +304,8 @@ grow_branches $port_branches
 # CLOCK NET TRANSITIONS
 # The added chains start beside their sinks, so their input wires can be long again.
 repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+puts "[upsize_clock_drivers 60.0] clock drivers resized after the port branches"
 
 # PORT BUDGETS
 # The port delays follow the registers' mean clock arrival, which exists once the tree does.

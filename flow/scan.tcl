@@ -219,6 +219,41 @@ dict for {chain names} $chains {
   dict set chains $chain $order
 }
 
+# CHAIN ENDS
+# The first and last flop of a chain meet the scan ports, so their clocks count among the port
+# registers, which must arrive within 5% of the period of their mean. The south ends of the
+# strips are mostly lane read registers, whose 117-flop clock gates sit two and three buffer
+# levels above them, and in the second pass those ends arrived 60 ps after the mean once routed.
+# Each chain therefore starts and ends on the flop nearest its end that is ungated or behind a
+# clock gate of at most 34 flops. Synchronizer stages stay where they are, and chain 11 starts
+# among its fabric flops.
+set shallow_gate_limit 34
+proc shallow {name} {
+  global block shallow_gate_limit
+  if {[string match *sync_meta* $name] || [string match *sync_q* $name]} {
+    return 0
+  }
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  return [expr {[llength [$net getITerms]] - 1 <= $shallow_gate_limit}]
+}
+dict for {chain names} $chains {
+  set start_range [expr {$chain == 11 ? [llength $fabric_flops] : [llength $names]}]
+  set start [lsearch -exact [lmap name [lrange $names 0 [expr {$start_range - 1}]] {shallow $name}] 1]
+  if {$start > 0} {
+    set names [linsert [lreplace $names $start $start] 0 [lindex $names $start]]
+  }
+  set flags [lmap name $names {shallow $name}]
+  set end [lindex [lsearch -all -exact $flags 1] end]
+  if {$end ne "" && $end > 0 && $end < [llength $names] - 1} {
+    set names [concat [lreplace $names $end $end] [list [lindex $names $end]]]
+  }
+  puts "chain $chain: starts on [lindex $names 0] (was position $start), ends on [lindex $names end]"
+  dict set chains $chain $names
+}
+
 # CHAIN CHECKS
 set sizes [lmap chain [lsort -integer [dict keys $chains]] {llength [dict get $chains $chain]}]
 set shortest [tcl::mathfunc::min {*}$sizes]

@@ -49,12 +49,12 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# In func the scan ports carry nothing, and the SDC gives them zero delays.
+# In func the scan ports carry nothing; the SDC gives them the update and response ports' budget.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
