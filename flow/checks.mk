@@ -58,7 +58,7 @@ clock-checks: $(BACKEND)/final.odb
 	$(call own_check,CLOCK_SPEF_SS=$(CLOCK_SPEF_SS) CLOCK_SPEF_FF=$(CLOCK_SPEF_FF) $(CLOCK_CHECKS) scripts/clock_checks.tcl,clock_checks)
 
 # The buffers before macro 0 and before one fabric branch swapped to the smallest delay buffer,
-# and a fast-corner SPEF that does not exist.
+# the last of them the slowest delay cell, and a fast-corner SPEF that does not exist.
 clock-checks-selftest: $(BACKEND)/final.odb
 	$(call expect_miss,CLOCK_SPEF_SS=$(CLOCK_SPEF_SS) CLOCK_SPEF_FF=$(CLOCK_SPEF_FF) $(CLOCK_CHECKS) tests/cases/clock_weak_buffers.tcl,clock_selftest_buffers,^MISS macro_clock_offset g_bank\[0\]\.g_column\[0\]\.)
 	@grep -E -m 1 '^MISS clock_skew fabric_clk' $(CHECKS)/clock_selftest_buffers.log \

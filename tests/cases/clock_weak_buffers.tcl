@@ -44,4 +44,15 @@ foreach inst [$block getInsts] {
 undersize [$macro findITerm clk] 0
 undersize [$flop findITerm CLK] 1
 
+# The weak branch alone spread the fabric flops by 100.5 ps on one database, under the 112 ps
+# target. The buffer that drives the flop's own clock net becomes the kit's slowest delay cell,
+# which delays that net's flops alone and keeps its extracted wires.
+set clock_net [[$flop findITerm CLK] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+    puts "[[$iterm getInst] getName] becomes HB4xp67_ASAP7_75t_R"
+  }
+}
+
 source [file join [file dirname [info script]] .. .. scripts clock_checks.tcl]
