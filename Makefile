@@ -111,13 +111,17 @@ FPCHECK = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_STATS=$(BUILD)/synth_stats.txt \
 fpcheck: $(BUILD)/global_place.odb
 	FPCHECK_ODB=$(BUILD)/global_place.odb $(FPCHECK)
 
-# The check must fail on a copy with two north pins swapped and a macro turned round.
+# The check must fail on a copy with two north pins swapped, a macro turned round, and a pin, a
+# supply strap and a signal wire on M8.
 fpcheck-selftest: $(BUILD)/global_place.odb
 	$(OPENROAD) -no_init -exit tests/cases/fpcheck_broken.tcl \
 	  > $(BUILD)/fpcheck_broken.log 2>&1 || { tail -5 $(BUILD)/fpcheck_broken.log; exit 1; }
 	@if FPCHECK_ODB=$(BUILD)/fpcheck_broken.odb $(FPCHECK) > $(BUILD)/fpcheck_selftest.log 2>&1; then \
 	  echo "fpcheck passed a broken floorplan"; exit 1; fi
 	@grep -q "north edge order" $(BUILD)/fpcheck_selftest.log && grep -q "orientation" $(BUILD)/fpcheck_selftest.log \
+	  && grep -q "pin scan_en on M8, above M7" $(BUILD)/fpcheck_selftest.log \
+	  && grep -q "net VDD has wires on M8, above M7" $(BUILD)/fpcheck_selftest.log \
+	  && grep -q "net lookup_valid is routed on M8, above M7" $(BUILD)/fpcheck_selftest.log \
 	  || { echo "fpcheck failed on the broken floorplan for another reason"; cat $(BUILD)/fpcheck_selftest.log; exit 1; }
 	@echo "fpcheck rejects the broken floorplan"
 

@@ -25,4 +25,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A PIN, A SUPPLY STRAP AND A SIGNAL WIRE ON M8
+set m8 [[ord::get_db_tech] findLayer M8]
+set scan_pin [lindex [[$block findBTerm scan_en] getBPins] 0]
+set pin_box [lindex [$scan_pin getBoxes] 0]
+odb::dbBox_create $scan_pin $m8 [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]
+set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $strap $m8 0 0 20000 800 STRIPE
+set net [[$block findBTerm lookup_valid] getNet]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $m8 ROUTED
+$encoder addPoint 10000 10000
+$encoder addPoint 30000 10000
+$encoder end
+
 write_db build/flow/fpcheck_broken.odb
