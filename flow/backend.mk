@@ -22,7 +22,7 @@ $(BACKEND)/scan.odb: $(BUILD)/placed.odb $(BACKEND)/scan.sha256
 $(BACKEND)/chains.txt: $(BACKEND)/scan.odb
 
 $(BACKEND)/cts.sha256: FORCE
-	$(call stamp,$(BACKEND)/scan.odb flow/cts.tcl flow/clock_drivers.tcl $(BACKEND_SETTINGS))
+	$(call stamp,$(BACKEND)/scan.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_SETTINGS))
 $(BACKEND)/cts.odb: $(BACKEND)/scan.odb $(BACKEND)/cts.sha256
 	$(call backend_stage,cts)
 
@@ -31,11 +31,17 @@ $(BACKEND)/route.sha256: FORCE
 $(BACKEND)/route.odb: $(BACKEND)/cts.odb $(BACKEND)/route.sha256
 	$(call backend_stage,route)
 
+# The routed database extracted with via resistance, as sign-off extracts it.
+$(BACKEND)/route_vias.sha256: FORCE
+	$(call stamp,$(BACKEND)/route.odb flow/route_spef.tcl flow/extract.tcl $(BACKEND_SETTINGS))
+$(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
+	$(call backend_stage,route_spef)
+
 # Two rounds of post-route repair, each on the extracted database of the stage before.
-ECO_SETTINGS = flow/route_eco.tcl flow/clock_drivers.tcl $(BACKEND_SETTINGS)
+ECO_SETTINGS = flow/route_eco.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
 $(BACKEND)/route_eco.sha256: FORCE
-	$(call stamp,$(BACKEND)/route.odb $(ECO_SETTINGS))
-$(BACKEND)/route_eco.odb: $(BACKEND)/route.odb $(BACKEND)/route_eco.sha256
+	$(call stamp,$(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(ECO_SETTINGS))
+$(BACKEND)/route_eco.odb: $(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(BACKEND)/route_eco.sha256
 	$(call backend_stage,route_eco,ECO_ROUND=1)
 
 $(BACKEND)/route_eco2.sha256: FORCE
@@ -44,7 +50,7 @@ $(BACKEND)/route_eco2.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco2.sha256
 	$(call backend_stage,route_eco,ECO_ROUND=2,route_eco2)
 
 $(BACKEND)/finish.sha256: FORCE
-	$(call stamp,$(BACKEND)/route_eco2.odb flow/finish.tcl $(SETTINGS))
+	$(call stamp,$(BACKEND)/route_eco2.odb flow/finish.tcl flow/extract.tcl $(SETTINGS))
 $(BACKEND)/final.odb: $(BACKEND)/route_eco2.odb $(BACKEND)/finish.sha256
 	$(call backend_stage,finish)
 $(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.spef: $(BACKEND)/final.odb

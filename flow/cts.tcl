@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # Synthesis gives every clock gate the smallest size. Behind the lanes' 117-flop gates that took
 # 87 ps after routing, and the read registers came 250 ps after the request registers they feed.
 # Each gate is sized by the flops behind it and legalized before the tree is built.
-source [file join [file dirname [info script]] clock_drivers.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 size_clock_gates
 detailed_placement
 
@@ -98,9 +98,11 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # LATE BRANCHES
-# Flops behind a clock gate sit one gate and its subtree below the top tree, while ungated flops
-# and the macros hang on the top tree's leaves. Those get a short buffer chain each, grown until
-# they reach the median arrival of the gated flops.
+# Port budgets count from the mean clock arrival of all registers, and the port registers must
+# lie within 56 ps of it. The gates of more than 64 flops have a subtree two levels deep, and
+# they hold most of the flops, so the median arrival of their flops is the target of the whole
+# tree. Every smaller gate gets a buffer chain in front of its clock pin until its flops reach
+# that target, and so do the ungated flops and the macros, which hang on the top tree's leaves.
 proc top_leaves {root} {
   set nets [list $root]
   set leaves {}
@@ -116,14 +118,6 @@ proc top_leaves {root} {
     }
   }
   return $leaves
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc arrival {iterm} {
-  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
 
 proc median {values} {
@@ -150,24 +144,43 @@ proc nearest_leaf {leaves x y} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set branches {}
+set deep_gate_limit 64
 foreach clock {core_clk fabric_clk} {
   set root [[$block findBTerm $clock] getNet]
   set leaves [top_leaves $root]
-  set gated {}
+  set groups {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ni $leaves} continue
+    set flops {}
     foreach leaf [top_leaves [[$inst findITerm GCLK] getNet]] {
       foreach iterm [$leaf getITerms] {
         if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          lappend gated [arrival $iterm]
+          lappend flops $iterm
         }
       }
     }
+    if {[llength $flops]} {
+      dict set groups $inst $flops
+    }
   }
-  if {![llength $gated]} continue
-  set target [median $gated]
-  puts [format "%s: %d gated flops, median arrival %.1f ps" $clock [llength $gated] $target]
+  if {![dict size $groups]} continue
+  set deep {}
+  set gated {}
+  dict for {inst flops} $groups {
+    set arrivals [lmap iterm $flops {pin_arrival $iterm}]
+    lappend gated {*}$arrivals
+    if {[llength $flops] > $deep_gate_limit} {
+      lappend deep {*}$arrivals
+    }
+  }
+  set target [median [expr {[llength $deep] ? $deep : $gated}]]
+  puts [format "%s: %d gated flops, %d behind gates of more than %d, target %.1f ps" $clock [llength $gated] \
+    [llength $deep] $deep_gate_limit $target]
 
+  dict for {inst flops} $groups {
+    set name "[regsub -all {\\?\[|\\?\]|\.} [$inst getName] _]_balance"
+    lappend branches [list $name {} [list [$inst findITerm CLK]] $target $flops]
+  }
   foreach leaf $leaves {
     set flops {}
     foreach iterm [$leaf getITerms] {
@@ -189,7 +202,8 @@ foreach clock {core_clk fabric_clk} {
 }
 
 # Each round puts one more buffer in front of every branch that is still early by more than
-# 10 ps. The buffer sits at the sinks' centre and takes them over from the net before it.
+# 10 ps. The buffer sits at the sinks' centre and takes them over from the net before it. A
+# branch is timed at its sinks, or at the flops behind them where it feeds a clock gate.
 proc grow_branches {branches} {
   set block [ord::get_db_block]
   set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -198,8 +212,8 @@ proc grow_branches {branches} {
     estimate_parasitics -placement
     set grown 0
     foreach branch $branches {
-      lassign $branch name leaf sinks target
-      set late [median [lmap iterm $sinks {arrival $iterm}]]
+      lassign $branch name leaf sinks target probes
+      set late [median [lmap iterm [expr {[llength $probes] ? $probes : $sinks}] {pin_arrival $iterm}]]
       if {$late > $target - 10} continue
       set x 0
       set y 0
@@ -226,75 +240,47 @@ proc grow_branches {branches} {
   }
   estimate_parasitics -placement
   foreach branch $branches {
-    lassign $branch name leaf sinks target
+    lassign $branch name leaf sinks target probes
+    set probes [expr {[llength $probes] ? $probes : $sinks}]
     set count [expr {[dict exists $chain_lengths $name] ? [dict get $chain_lengths $name] : 0}]
-    puts [format "%-60s %3d sinks %2d buffers, arrival %.1f ps for %.1f" $name [llength $sinks] $count \
-      [median [lmap iterm $sinks {arrival $iterm}]] $target]
+    puts [format "%-60s %3d sinks %2d buffers, arrival %.1f ps for %.1f" $name [llength $probes] $count \
+      [median [lmap iterm $probes {pin_arrival $iterm}]] $target]
   }
 }
 
 grow_branches $branches
 
 # PORT REGISTERS
-# The registers on port paths must stay within 56 ps (5% of the core period) of their mean clock
-# arrival. Gated and ungated registers both meet the ports, so every port register more than
-# 35 ps ahead of the latest one of its clock gets a buffer chain of its own.
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {![llength [$net getBTerms]]} {
-    set driver {}
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {![llength $driver]} {
-      return {}
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$driver findITerm $input] getNet]
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
-
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {core_clk fabric_clk core_rst_n fabric_rst_n scan_en scan_mode}} {
-    lappend data_inputs $port
-  }
-}
-set port_flops {}
-foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only] \
-    [get_fanin -to [all_outputs] -flat -startpoints_only]] {
-  if {[$pin is_top_level_port]} continue
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $port_flops} {
-    lappend port_flops $inst
-  }
-}
+# The registers on port paths must stay within 56 ps (5% of the core period) of the mean clock
+# arrival of all registers. Every port register more than 20 ps ahead of that mean gets a buffer
+# chain of its own.
+set port_flops [port_registers]
 
 estimate_parasitics -placement
 set port_branches {}
+set means [mean_flop_arrivals]
 foreach clock {core_clk fabric_clk} {
   set sinks {}
   foreach inst $port_flops {
     set iterm [$inst findITerm CLK]
     if {[clock_source $iterm] eq $clock} {
-      lappend sinks [list $iterm [arrival $iterm]]
+      lappend sinks [list $iterm [pin_arrival $iterm]]
     }
   }
   if {![llength $sinks]} continue
-  set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-  set target [expr {$latest - 25}]
+  set target [dict get $means $clock]
   set early {}
+  set late 0
   foreach sink $sinks {
     lassign $sink iterm time
-    if {$time < $target - 10} {
+    if {$time < $target - 20} {
       dict lappend early [$iterm getNet] $iterm
+    } elseif {$time > $target + 40} {
+      incr late
     }
   }
-  puts [format "%s: %d port registers, latest %.1f ps, %d early" $clock [llength $sinks] $latest \
-    [llength [concat {*}[dict values $early]]]]
+  puts [format "%s: %d port registers, mean of all registers %.1f ps, %d early, %d more than 40 ps late" \
+    $clock [llength $sinks] $target [llength [concat {*}[dict values $early]]] $late]
   dict for {net iterms} $early {
     lappend port_branches [list "[regsub -all {\\?\[|\\?\]|\.} [$net getName] _]_port" $net $iterms $target]
   }

@@ -18,6 +18,5 @@ write_def $::env(FLOW_BUILD)/final.def
 write_verilog -remove_cells $physical_only $::env(FLOW_BUILD)/final.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/final.spef
+source [file join [file dirname [info script]] extract.tcl]
+extract_with_vias $::env(FLOW_BUILD)/final.spef

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set eco_round $::env(ECO_ROUND)
 set eco_from [dict get {1 route 2 route_eco} $eco_round]
 set eco_to [dict get {1 route_eco 2 route_eco2} $eco_round]
+set eco_spef [dict get {1 route_vias 2 route_eco} $eco_round]
 read_db $::env(FLOW_BUILD)/$eco_from.odb
 source [file join [file dirname [info script]] corners.tcl]
 source $platform_dir/setRC.tcl
@@ -16,8 +17,8 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules, so one extraction serves both corners.
-read_spef -corner ss $::env(FLOW_BUILD)/$eco_from.spef
-read_spef -corner ff $::env(FLOW_BUILD)/$eco_from.spef
+read_spef -corner ss $::env(FLOW_BUILD)/$eco_spef.spef
+read_spef -corner ff $::env(FLOW_BUILD)/$eco_spef.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
@@ -32,18 +33,52 @@ foreach inst [$block getInsts] {
 # After routing, clock gates and buffers on long routed nets saw up to 140 ps at their loads'
 # clock pins at SS, against 80 ps at SS and FF and 60 ps at TT. The driver of every clock net
 # with a pin over 66 ps at SS takes the next size up, which keeps TT near 55 ps.
-source [file join [file dirname [info script]] clock_drivers.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 puts "[upsize_clock_drivers 66.0] clock drivers resized"
 
+# PORT REGISTERS
+# The port registers must lie within 56 ps of the mean clock arrival of all registers at SS. The
+# tree placed them on estimated wires, and in the second pass extraction moved some 60 ps. A port
+# register more than 40 ps ahead of the mean gets buffers on its own clock pin, one at a time and
+# four at most, until it is within 30 ps.
+set means [mean_flop_arrivals]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
+set clock_nets_changed {}
+foreach inst [port_registers] {
+  set iterm [$inst findITerm CLK]
+  set clock [clock_source $iterm]
+  set mean [dict get $means $clock]
+  set arrival [pin_arrival $iterm]
+  if {$arrival > $mean + 40} {
+    puts [format "%s: %.1f ps, %.1f ps after the mean of %s" [$inst getName] $arrival [expr {$arrival - $mean}] $clock]
+  }
+  if {$arrival >= $mean - 40} continue
+  for {set count 0} {$count < 4 && [pin_arrival $iterm] < $mean - 30} {incr count} {
+    set label "[regsub -all {\\?\[|\\?\]|\.|\$} [$inst getName] _]_port_clock_$count"
+    set buffer [odb::dbInst_create $block $delay_master $label]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${label}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    incr port_buffers
+  }
+  puts [format "%s: %.1f ps, now %.1f ps, mean of %s %.1f ps" [$inst getName] $arrival [pin_arrival $iterm] $clock $mean]
+}
+puts "$port_buffers port register clock buffers"
+
 # REPAIR
-# Transitions first, then setup at SS and hold at both corners. The second pass's first round
-# estimated setup at +0.2 ps and no transition misses, and its extraction read -35.9 ps and 55
-# pins over 160 ps, so both repairs work to a margin: 20% of the transition limit and 30 ps of setup. The
-# hold margin covers the same difference for hold.
+# Transitions first, then setup at SS and hold at both corners. The repair estimates the wires
+# that it changes, so both repairs keep a margin for them (10% of the transition limit, 15 ps of
+# setup), and the hold margin covers the same difference for hold.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -verbose
-repair_timing -setup -setup_margin 30 -verbose -repair_tns 100
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 15 -verbose -repair_tns 100
 repair_timing -hold -hold_margin 8 -verbose
 detailed_placement
 check_placement -verbose
@@ -84,9 +119,8 @@ check_supplies
 write_db $::env(FLOW_BUILD)/$eco_to.odb
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/$eco_to.spef
+source [file join [file dirname [info script]] extract.tcl]
+extract_with_vias $::env(FLOW_BUILD)/$eco_to.spef
 read_spef -corner ss $::env(FLOW_BUILD)/$eco_to.spef
 read_spef -corner ff $::env(FLOW_BUILD)/$eco_to.spef
 set report_name $eco_to

@@ -1,4 +1,4 @@
-# CLOCK DRIVERS
+# CLOCK NETS
 # Procedures shared by the clock tree stage and the post-route repair. Every clock net is found
 # by walking from the clock ports through buffers and clock gates, as the clock checks do.
 
@@ -91,4 +91,61 @@ proc size_clock_gates {} {
   dict for {master count} $sizes {
     puts "$count clock gates are $master"
   }
+}
+
+# PORT REGISTERS
+# The flops on paths from the data inputs or to the outputs.
+proc port_registers {} {
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk fabric_clk core_rst_n fabric_rst_n scan_en scan_mode}} {
+      lappend data_inputs $port
+    }
+  }
+  set flops {}
+  foreach pin [concat [get_fanout -from $data_inputs -flat -endpoints_only] \
+      [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $flops} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# The clock port behind a clock pin, through buffers and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {![llength $driver]} {
+      return {}
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# The late arrival at a pin at SS, in ps.
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# The mean late arrival at every flop's clock pin, by clock port.
+proc mean_flop_arrivals {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+      dict lappend arrivals [clock_source $iterm] [pin_arrival $iterm]
+    }
+  }
+  return [dict map {clock values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
