@@ -215,15 +215,21 @@ Clocks, resets and test
 Clock tree
 ----------
 
-Both clocks enter on the west edge, and each tree's root buffer sits beside its pin. Before the tree is built, each clock gate is sized by the flops behind it: ICGx1 up to 8, ICGx2 up to 24, ICGx3 up to 64 and ICGx5 above (the lanes' 117-flop read gates). The tree is built on M5 wire (19 ohm/um against the platform's 51 for clock estimates) with BUFx4 to BUFx12 and clusters of at most 24 sinks within 40 um. Nine in ten flops sit behind clock gates, one gate and its subtree below the top tree, so the rest is made to match them:
+Both clocks enter on the west edge, and each tree's root buffer sits beside its pin. Before the tree is built, each clock gate is sized by the flops behind it: ICGx1 up to 8, ICGx2 up to 24, ICGx3 up to 64 and ICGx5 above. The tree is built on M5 wire (19 ohm/um against the platform's 51 for clock estimates) with BUFx4 to BUFx12 and clusters of at most 24 sinks within 40 um. Nine in ten flops sit behind clock gates, one gate and its subtree below the top tree. The gates of more than 64 flops (the lanes' read and key registers, the dispatcher's input register and the update engine's key and mask) have subtrees two levels deep and hold 2,915 of the 4,718 flops, so the median arrival of their flops is the target for the whole tree:
 
-* The macros' clock pins are taken off before the tree is built, because the tree builder would give them a tree of their own that arrives well ahead of the flops, and are put on the nearest top-tree leaf afterwards with a buffer chain to the median arrival of the gated flops. Their offset against the flops is therefore zero, and macro input hold (50 ps) is checked at FF by sign-off's hold check.
-* Ungated flops on a top-tree leaf get a buffer chain to the same median.
-* Registers on port paths must lie within 56 ps (5% of the core period) of their mean arrival, because the port budgets count from that mean. Each one more than 35 ps ahead of the latest port register of its clock gets a buffer chain of its own.
+* Every smaller gate gets a buffer chain in front of its clock pin until its flops reach the target.
+* Ungated flops on a top-tree leaf get a buffer chain to the same target.
+* The macros' clock pins are taken off before the tree is built, because the tree builder would give them a tree of their own that arrives well ahead of the flops, and are put on the nearest top-tree leaf afterwards with a buffer chain to the same target. Their offset against the flops is therefore close to zero, and macro input hold (50 ps) is checked at FF by sign-off's hold check.
+* Sign-off counts the port budgets from the mean clock arrival of all registers, and registers on port paths must lie within 56 ps (5% of the core period) of that mean. Each one more than 20 ps ahead of it gets a buffer chain of its own. After routing, each post-route repair round gives a port register more than 40 ps ahead of the extracted mean up to four buffers on its own clock pin.
 * Clock wires longer than 60 um are buffered, before and after the chains, so that every clock pin stays under 80 ps at SS.
 * The driver of any clock net with a pin over 60 ps at SS takes the next size up, before and after the chains; after routing, each post-route repair round does the same for pins over 66 ps on the extracted parasitics, which keeps TT under its 60 ps limit.
 
 Each chain grows one BUFx4 at a time, placed at its sinks' centre, until it is within 10 ps of its target at SS with placement parasitics.
+
+Routing and repair
+------------------
+
+Signals route on M1 to M7 after the tree and hold repair. The routed database is extracted with the kit's via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7), because the technology LEF gives the cut layers none and an extraction without them read setup 37 ps better than sign-off. Two post-route repair rounds follow, each on the extraction of the round before: clock drivers and port-register clocks as above, then transitions with a 10% margin, setup at SS with 15 ps of margin and hold at SS and FF with 8 ps. Only the nets whose cells are new, resized or moved lose their wires and are routed again.
 
 The macro model
 ---------------
