@@ -229,7 +229,7 @@ Each chain grows one BUFx4 at a time, placed at its sinks' centre, until it is w
 Routing and repair
 ------------------
 
-Signals route on M1 to M7 after the tree and hold repair. The routed database is extracted with the kit's via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7), because the technology LEF gives the cut layers none and an extraction without them read setup 37 ps better than sign-off. Two post-route repair rounds follow, each on the extraction of the round before: clock drivers and port-register clocks as above, then transitions with a 10% margin, setup at SS with 15 ps of margin and hold at SS and FF with 8 ps. Only the nets whose cells are new, resized or moved lose their wires and are routed again.
+Signals route on M1 to M7 after the tree and hold repair. Every extraction sets the kit's via resistances on the cut layers first (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7), as sign-off does before its own, and reads the same slack as sign-off. Two post-route repair rounds follow, each on the extraction of the round before: clock drivers and port-register clocks as above, then transitions with a 10% margin, setup at SS with 15 ps of margin and hold at SS and FF with 8 ps. Only the nets whose cells are new, resized or moved lose their wires and are routed again.
 
 The macro model
 ---------------

@@ -1,8 +1,8 @@
 # PARASITIC EXTRACTION
-# The technology LEF gives the cut layers no resistance, so an extraction without them leaves
-# every via at zero ohms. The second pass's repair read setup 37 ps better than sign-off on the
-# same database for that reason. The cuts take the kit's via resistances from its RC settings
-# before each extraction, as sign-off's own extraction does.
+# The cut layers carry the kit's via resistances from its RC settings (set_layer_rc -via), which
+# the database keeps once a stage has read them. They are set again from the kit's file before
+# each extraction, as sign-off does before its own, so that an extraction never depends on which
+# stage last read the settings.
 proc extract_with_vias {spef} {
   global platform_dir
   set settings [open $platform_dir/setRC.tcl]

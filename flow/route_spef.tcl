@@ -7,9 +7,8 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] read_constraints.tcl]
 set_propagated_clock [all_clocks]
 
-# EXTRACTION WITH VIAS
-# The routing stage's own report extracts without via resistance. This extraction is the one
-# that the post-route repair reads, and its report is the routed design's timing.
+# EXTRACTION
+# The post-route repair reads this extraction, made the same way as its own rounds'.
 source [file join [file dirname [info script]] extract.tcl]
 extract_with_vias $::env(FLOW_BUILD)/route_vias.spef
 read_spef -corner ss $::env(FLOW_BUILD)/route_vias.spef
