@@ -6,7 +6,7 @@ BACKEND = build/backend
 BACKEND_SETTINGS = flow/corners.tcl flow/read_constraints.tcl \
   flow/stage_report.tcl flow/checks.tcl $(CONSTRAINTS) $(SETTINGS)
 
-.PHONY: scan cts route route-eco finish gds layout-image scan-sim scan-sim-selftest backend
+.PHONY: scan cts route route-eco route-eco2 finish gds layout-image scan-sim scan-sim-selftest backend
 
 # $(1) is the script, $(2) extra environment, $(3) the log's name if not the script's.
 define backend_stage
@@ -37,7 +37,8 @@ $(BACKEND)/route_vias.sha256: FORCE
 $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 	$(call backend_stage,route_spef)
 
-# Two rounds of post-route repair, each on the extracted database of the stage before.
+# Post-route repair. A second round, on the first round's extracted database, is a stage of its
+# own for when the first leaves misses; the final views are made from the first.
 ECO_SETTINGS = flow/route_eco.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
 $(BACKEND)/route_eco.sha256: FORCE
 	$(call stamp,$(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(ECO_SETTINGS))
@@ -50,15 +51,16 @@ $(BACKEND)/route_eco2.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco2.sha256
 	$(call backend_stage,route_eco,ECO_ROUND=2,route_eco2)
 
 $(BACKEND)/finish.sha256: FORCE
-	$(call stamp,$(BACKEND)/route_eco2.odb flow/finish.tcl flow/extract.tcl $(SETTINGS))
-$(BACKEND)/final.odb: $(BACKEND)/route_eco2.odb $(BACKEND)/finish.sha256
+	$(call stamp,$(BACKEND)/route_eco.odb flow/finish.tcl flow/extract.tcl $(SETTINGS))
+$(BACKEND)/final.odb: $(BACKEND)/route_eco.odb $(BACKEND)/finish.sha256
 	$(call backend_stage,finish)
 $(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.spef: $(BACKEND)/final.odb
 
 scan: $(BACKEND)/scan.odb
 cts: $(BACKEND)/cts.odb
 route: $(BACKEND)/route.odb
-route-eco: $(BACKEND)/route_eco2.odb
+route-eco: $(BACKEND)/route_eco.odb
+route-eco2: $(BACKEND)/route_eco2.odb
 finish: $(BACKEND)/final.odb
 
 # GDS

@@ -109,7 +109,29 @@ puts "[dict size $touched] nets are routed again"
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/congestion_$eco_to.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(FLOW_BUILD)/${eco_to}_drc.rpt -droute_end_iter 40 -verbose 1
+# A pin beside a moved cell can be left without an access point (DRT-1231) on a net that kept its
+# wires, and the route stops. The nets of such pins lose their wires too, and the route runs
+# again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc $::env(FLOW_BUILD)/${eco_to}_drc.rpt -droute_end_iter 40 -verbose 1} error]
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+  if {$attempt == 3 || ![llength $pins]} {
+    error $error
+  }
+  foreach {line name} $pins {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "[$net getName] is routed again, for $name"
+  }
+}
 
 # FILLERS
 filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
