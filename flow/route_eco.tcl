@@ -16,11 +16,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, so one extraction serves both corners. The placement
-# estimate comes first, because the repair estimates every net that it changes by the last
-# estimate made in the session. With none, it took wire-load models (EST-0027), which gave the
-# changed nets no wire at all.
-estimate_parasitics -placement
+# The kit has one set of extraction rules, so one extraction serves both corners. The repair takes
+# wire-load models for the nets that it changes (EST-0027), which in this kit means no wire, so its
+# own slack runs ahead of the extraction. A placement estimate made first, for the changed nets to
+# fall back on, stopped repair_design with EST-0104 (inconsistent parasitics state).
 read_spef -corner ss $::env(FLOW_BUILD)/$eco_spef.spef
 read_spef -corner ff $::env(FLOW_BUILD)/$eco_spef.spef
 report_worst_slack -max -digits 1
