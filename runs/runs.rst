@@ -146,5 +146,25 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 0 (drc passed)
      - 5,429.5 um2
      - backend_second_pass.rst
+   * - clock tree, third pass (gates balanced on one target)
+     - 1580282
+     - clock tree with repair
+     - +9.6 ps
+     - 0
+     - +12.5 ps SS, +4.6 ps FF
+     - 
+     - 
+     - 
+     - backend_third_pass.rst
+   * - detailed route, third pass
+     - 1580282
+     - detailed route, finished
+     - -56.2 ps
+     - -1,302.5 ps
+     - +19.2 ps SS, +3.1 ps FF
+     - 0
+     - 0
+     - 
+     - backend_third_pass.rst
 
 Empty cells are figures that the stage does not produce.

@@ -6,7 +6,9 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 ## Status
 
-The base revision is routed and streamed, and its full sign-off run ends SIGNOFF OPEN: 24 checks pass (among them equivalence, gate-level simulation, crossings, DRC, LVS, power and IR drop), and every item of the four that miss (slack, clocks, electrical, sdc) stands in `signoff/pending` with its figure and cause. The design is therefore not signed off. The misses are setup at SS (-35.9 ps on 27 endpoints), 55 signal pins over 160 ps, the port-register skew at SS and two clock pins at TT, all from the routed clock tree and the single post-route repair round, and the scan ports' zero budgets in func. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
+The base revision is routed and streamed, and its last full sign-off run (second pass) ends SIGNOFF OPEN: 24 checks pass (among them equivalence, gate-level simulation, crossings, DRC, LVS, power and IR drop), and every item of the four that miss (slack, clocks, electrical, sdc) stands in `signoff/pending` with its figure and cause. The design is therefore not signed off. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
+
+A third pass with a rebuilt clock tree is under way (runs/backend_third_pass.rst). Its tree balances every clock gate to one target and places the port registers on the mean arrival of all registers, which is where sign-off counts port budgets and port skew from; the scan ports have func budgets, and the scan chains end on shallow flops. It ran from an empty build in a clean clone through detailed routing, with no overflow and no DRC violation: setup -56.2 ps at SS before the post-route repair (the second pass: -133.8 ps), hold +19.2 ps at SS and +3.1 ps at FF, and the port registers within -42.5 to +30.8 ps of the mean (limit 56 ps). Its post-route repair, views and sign-off run had not finished when these figures were written, so the table below still gives the second pass.
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -32,19 +34,17 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 | mutants 26 of 30 caught, 14 of 20 in control | passed (survivors listed below) | sign-off run, `mutants` |
 | coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | sign-off run, `coverage`, also in CI |
 
-Figures come from the build of the frozen RTL (9559f2c) by the stages of commit d2a25dc, and from `make signoff THREADS=8` on it at commit e2a2f30, whose sign-off figures are in `runs/signoff.csv` (placement ran at 4 threads in that build, runs/backend_second_pass.rst). Later commits change no stage input; the floorplan check on the final database ran with the fix to its routed-layer test in the closing commit. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+Figures in the table come from the build of the frozen RTL (9559f2c) by the stages of commit d2a25dc, and from `make signoff THREADS=8` on it at commit e2a2f30, whose sign-off figures are in `runs/signoff.csv` (placement ran at 4 threads in that build, runs/backend_second_pass.rst). The third pass's figures come from the flow of commit c35310e. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests, and the RTL freeze.
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests (the clock checks' self-test again sees clock skew fail on the fabric clock, and the floorplan check's routed-layer test is seen to fail on a pin, a strap and a wire on M8), and the RTL freeze.
 
-Open (the rows of `signoff/pending`):
+Open (the rows of `signoff/pending`, all from the second pass's recorded run):
 
-- setup at SS, the port-register skew and the clock pins: the wide register groups' clock gates are the smallest ICG, and lane 3's read registers are clocked 250 ps after the request registers that they feed; a larger gate on the wide groups and a second post-route repair round with setup margin are the next run;
-- 55 signal pins over 160 ps after the post-route repair, whose estimate had them in range;
-- the scan ports' func budgets, which need a change to the func SDC and a full rerun;
+- setup at SS (-35.9 ps), 55 signal pins over 160 ps, the port-register skew at SS (65.3 ps against 56) and two clock pins at TT (68.8 ps against 60): the third pass addresses each of them and has not yet been through sign-off;
+- the scan ports' func budgets: fixed in the func SDC (the early run's sdc check passes), waiting for a full run;
 - the own clock checks: 20 clock pins over 80 ps and a core-clock spread of 251.8 ps against the own target of 112 ps;
-- the clock checks' self-test no longer fails on clock skew for the fabric clock on this database (the weakened branch spreads 100.5 ps, under 112 ps), so `make own-checks` reports it as failed; it stays in as a listed miss;
-- the own floorplan check's routed-layer test has not been seen to fail on a bad input;
-- `make signoff` ran in the working build with every stage up to date, not yet from a clean checkout (about 3.5 hours);
+- `make signoff` from a clean checkout: the third pass runs it in a clean clone, which has reached the post-route repair; it has not yet run to the end;
+- the post-route repair estimates the nets that it changes with wire-load models (no wire), so its own slack runs ahead of the extraction; a second round (`make route-eco2`) exists for what the first leaves;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
 
@@ -62,6 +62,7 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 | `make bench` | signoff's lock, design, bench, mutant and coverage checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving a database under `build/flow` |
 | `make scan`, `make cts`, `make route`, `make route-eco`, `make finish`, `make gds` | the back-end stages under `build/backend` |
+| `make route-eco2` | a second post-route repair round on the first round's extracted database (not part of `make backend`) |
 | `make backend` | the back end to GDS, the layout picture and the scan shift simulation with its self-test |
 | `make views` | the hand-off views under `build/views`: GDS, abstract LEF, SS and FF Liberty, netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks (four-state X check, Vt mix, clock-gated share, clock transition and skew, macro clock offset, scan shift, floorplan on the final database) and their self-tests; a miss is open while its key stands in `signoff/pending` |
