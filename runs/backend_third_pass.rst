@@ -67,9 +67,35 @@ The tool's lines that stopped the first attempt of this round::
 
 Neither net had been touched. The round now takes the wires off the nets of such pins and routes again. A placement estimate under the extraction, tried so that changed nets would not fall back to wire-load models, stopped repair_design with EST-0104 (inconsistent parasitics state) and was taken out again.
 
+The second attempt, in the same session after the failed one, routed the whole design again and stopped improving at 1,005 violations (mostly metal spacing on M1 and M2 beside clock nets)::
+
+   [INFO DRT-0195] Start 3rd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1024.
+   [INFO DRT-0195] Start 4th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1005.
+   [INFO DRT-0195] Start 5th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1005.
+
+Its extraction reads setup +7.4 ps at SS with no failing endpoint, hold +9.5 ps at SS and -4.7 ps at FF (one endpoint), and 17 signal pins over 160 ps (worst 314.8 ps). Worst clock pin 63.9 ps. That timing is the first positive setup figure on an extracted database of this design. The database is unusable, though, because of the routing violations, so the build was stopped at the scan shift simulation. The views, the sign-off run and the own checks did not run on it. The retry will have to route in a fresh session from the written database, or avoid the lost access points, which sit beside cells that the repair moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (SS)
+     - TNS (SS)
+     - hold WNS (SS / FF)
+     - other
+   * - repair after routing, first round, second attempt (extracted)
+     - +7.4 ps
+     - 0
+     - +9.5 ps / -4.7 ps
+     - 1,005 routing violations; 17 signal pins over 160 ps; 812 nets routed again; 43 minutes for the second route
+
 Not finished or not checked
 ---------------------------
 
-* The post-route repair was still routing when this record was written, so the routed and repaired database, the GDS, the views, the full sign-off run and the own checks of this pass are not recorded here. The table in the README gives the second pass.
+* No database of this pass is clean after the post-route repair, so its GDS, views, full sign-off run and own checks are not recorded. The table in the README gives the second pass.
 * The second post-route round (``make route-eco2``) was not run.
 * The port-register figures above were measured with sign-off's own ``mean_clock_arrival`` helper in a session of the flow, not by a sign-off run.
+* The retry after DRT-1231 in the same session is a listed weakness of the flow as committed. It produced the violations above.

@@ -166,5 +166,15 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 0
      - 
      - backend_third_pass.rst
+   * - repair after routing, third pass, second attempt
+     - 6a629c6
+     - route_eco, finished with routing violations
+     - +7.4 ps
+     - 0
+     - +9.5 ps SS, -4.7 ps FF
+     - 0
+     - 1,005
+     - 
+     - backend_third_pass.rst
 
 Empty cells are figures that the stage does not produce.

@@ -8,7 +8,7 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 The base revision is routed and streamed, and its last full sign-off run (second pass) ends SIGNOFF OPEN: 24 checks pass (among them equivalence, gate-level simulation, crossings, DRC, LVS, power and IR drop), and every item of the four that miss (slack, clocks, electrical, sdc) stands in `signoff/pending` with its figure and cause. The design is therefore not signed off. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
 
-A third pass with a rebuilt clock tree is under way (runs/backend_third_pass.rst). Its tree balances every clock gate to one target and places the port registers on the mean arrival of all registers, which is where sign-off counts port budgets and port skew from; the scan ports have func budgets, and the scan chains end on shallow flops. It ran from an empty build in a clean clone through detailed routing, with no overflow and no DRC violation: setup -56.2 ps at SS before the post-route repair (the second pass: -133.8 ps), hold +19.2 ps at SS and +3.1 ps at FF, and the port registers within -42.5 to +30.8 ps of the mean (limit 56 ps). Its post-route repair, views and sign-off run had not finished when these figures were written, so the table below still gives the second pass.
+A third pass with a rebuilt clock tree is under way (runs/backend_third_pass.rst). Its tree balances every clock gate to one target and places the port registers on the mean arrival of all registers, which is where sign-off counts port budgets and port skew from; the scan ports have func budgets, and the scan chains end on shallow flops. It ran from an empty build in a clean clone through detailed routing, with no overflow and no DRC violation: setup -56.2 ps at SS before the post-route repair (the second pass: -133.8 ps), hold +19.2 ps at SS and +3.1 ps at FF, and the port registers within -42.5 to +30.8 ps of the mean (limit 56 ps). Its post-route repair then read setup +7.4 ps at SS on the extraction, hold +9.5 ps at SS and -4.7 ps at FF, and 17 signal pins over 160 ps. That route ended with 1,005 routing violations, because its retry after the router stopped on two pins without access (DRT-1231) ran in the same session, so no clean database of this pass exists yet and the table below still gives the second pass.
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -43,7 +43,7 @@ Open (the rows of `signoff/pending`, all from the second pass's recorded run):
 - setup at SS (-35.9 ps), 55 signal pins over 160 ps, the port-register skew at SS (65.3 ps against 56) and two clock pins at TT (68.8 ps against 60): the third pass addresses each of them and has not yet been through sign-off;
 - the scan ports' func budgets: fixed in the func SDC (the early run's sdc check passes), waiting for a full run;
 - the own clock checks: 20 clock pins over 80 ps and a core-clock spread of 251.8 ps against the own target of 112 ps;
-- `make signoff` from a clean checkout: the third pass runs it in a clean clone, which has reached the post-route repair; it has not yet run to the end;
+- `make signoff` from a clean checkout: the third pass ran it in a clean clone from an empty build through the post-route repair, where the route ended with 1,005 violations (the DRT-1231 retry runs in the same session); it has not yet run to the end;
 - the post-route repair estimates the nets that it changes with wire-load models (no wire), so its own slack runs ahead of the extraction; a second round (`make route-eco2`) exists for what the first leaves;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
