@@ -34,7 +34,7 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 | mutants 26 of 30 caught, 14 of 20 in control | passed (survivors listed below) | sign-off run, `mutants` |
 | coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | sign-off run, `coverage`, also in CI |
 
-Figures in the table come from the build of the frozen RTL (9559f2c) by the stages of commit d2a25dc, and from `make signoff THREADS=8` on it at commit e2a2f30, whose sign-off figures are in `runs/signoff.csv` (placement ran at 4 threads in that build, runs/backend_second_pass.rst). The third pass's figures come from the flow of commit c35310e. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+Figures in the table come from the build of the frozen RTL (9559f2c) by the stages of commit d2a25dc, and from `make signoff THREADS=8` on it at commit e2a2f30, whose sign-off figures are in `runs/signoff.csv` (placement ran at 4 threads in that build, runs/backend_second_pass.rst). The third pass's figures come from its clean clone: the clock tree and routing ran the flow of commit 1580282, and the post-route repair ran that of commit c35310e. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
 Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests (the clock checks' self-test again sees clock skew fail on the fabric clock, and the floorplan check's routed-layer test is seen to fail on a pin, a strap and a wire on M8), and the RTL freeze.
 
