@@ -37,22 +37,40 @@ $(BACKEND)/route_vias.sha256: FORCE
 $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 	$(call backend_stage,route_spef)
 
-# Post-route repair. A second round, on the first round's extracted database, is a stage of its
-# own for when the first leaves misses; the final views are made from the first.
-ECO_SETTINGS = flow/route_eco.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+# Post-route repair, two rounds. Each round repairs on the extracted database of the stage before
+# (the first on the routed database, the second on the first round's), since the repair estimates
+# the wires that it changes and the extraction then finds misses that the estimate did not. A round
+# is two sessions: route_eco.tcl repairs and routes globally, route_eco_route.tcl routes in detail.
+# The second starts again in a new session, three times at most, while the router stops on pins
+# without access (DRT-1231, exit status 3).
+ECO_SETTINGS = flow/route_eco.tcl flow/route_eco_route.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+
+# $(1) is the round, $(2) the stage's name.
+define eco_round
+	rm -f $(BACKEND)/$(2)_noaccess.txt $(BACKEND)/$(2)_route_*.log
+	$(call backend_stage,route_eco,ECO_ROUND=$(1),$(2))
+	cd $(BACKEND) && for attempt in 1 2 3 4; do \
+	  FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUND=$(1) $(OPENROAD) -threads $(THREADS) -no_init -exit \
+	    $(CURDIR)/flow/route_eco_route.tcl > $(2)_route_$$attempt.log 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -20 $(2)_route_$$attempt.log; exit 1; }
+endef
+
 $(BACKEND)/route_eco.sha256: FORCE
 	$(call stamp,$(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(ECO_SETTINGS))
 $(BACKEND)/route_eco.odb: $(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(BACKEND)/route_eco.sha256
-	$(call backend_stage,route_eco,ECO_ROUND=1)
+	$(call eco_round,1,route_eco)
+$(BACKEND)/route_eco.spef: $(BACKEND)/route_eco.odb
 
 $(BACKEND)/route_eco2.sha256: FORCE
-	$(call stamp,$(BACKEND)/route_eco.odb $(ECO_SETTINGS))
-$(BACKEND)/route_eco2.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco2.sha256
-	$(call backend_stage,route_eco,ECO_ROUND=2,route_eco2)
+	$(call stamp,$(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(ECO_SETTINGS))
+$(BACKEND)/route_eco2.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(BACKEND)/route_eco2.sha256
+	$(call eco_round,2,route_eco2)
 
 $(BACKEND)/finish.sha256: FORCE
-	$(call stamp,$(BACKEND)/route_eco.odb flow/finish.tcl flow/extract.tcl $(SETTINGS))
-$(BACKEND)/final.odb: $(BACKEND)/route_eco.odb $(BACKEND)/finish.sha256
+	$(call stamp,$(BACKEND)/route_eco2.odb flow/finish.tcl flow/extract.tcl $(SETTINGS))
+$(BACKEND)/final.odb: $(BACKEND)/route_eco2.odb $(BACKEND)/finish.sha256
 	$(call backend_stage,finish)
 $(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.spef: $(BACKEND)/final.odb
 

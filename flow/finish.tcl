@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $::env(FLOW_BUILD)/route_eco.odb
+read_db $::env(FLOW_BUILD)/route_eco2.odb
 source [file join [file dirname [info script]] libraries.tcl]
 
 # FINAL VIEWS

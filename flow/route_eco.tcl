@@ -7,6 +7,8 @@ set eco_round $::env(ECO_ROUND)
 set eco_from [dict get {1 route 2 route_eco} $eco_round]
 set eco_to [dict get {1 route_eco 2 route_eco2} $eco_round]
 set eco_spef [dict get {1 route_vias 2 route_eco} $eco_round]
+# This script repairs, places and routes globally, and writes ${eco_to}_global.odb;
+# route_eco_route.tcl then routes in detail, in a session of its own.
 read_db $::env(FLOW_BUILD)/$eco_from.odb
 source [file join [file dirname [info script]] corners.tcl]
 source $platform_dir/setRC.tcl
@@ -38,6 +40,15 @@ foreach inst [$block getInsts] {
 # with a pin over 66 ps at SS takes the next size up, which keeps TT near 55 ps.
 source [file join [file dirname [info script]] clock_tree.tcl]
 puts "[upsize_clock_drivers 66.0] clock drivers resized"
+
+# The resized clock drivers lost their nets' extracted parasitics, and the repair would time those
+# nets with wire-load models, that is without wire, and see their clock arrivals early. They are
+# the same cells in the same places with the same wires, so the extraction is read again, which
+# gives those nets back their parasitics.
+read_spef -corner ss $::env(FLOW_BUILD)/$eco_spef.spef
+read_spef -corner ff $::env(FLOW_BUILD)/$eco_spef.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # PORT REGISTERS
 # The port registers must lie within 56 ps of the mean clock arrival of all registers at SS. The
@@ -79,11 +90,28 @@ puts "$port_buffers port register clock buffers"
 # that it changes, so both repairs keep a margin for them (10% of the transition limit, 15 ps of
 # setup), and the hold margin covers the same difference for hold.
 remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose -repair_tns 100
 repair_timing -hold -hold_margin 8 -verbose
+
+# Cells that the repair left as they were are locked while the new and resized ones are legalized,
+# so that only those move and fewer wires are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $placed [$inst getName]] ne $now} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "[llength $locked] cells locked during legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # NETS TO REROUTE
@@ -107,46 +135,4 @@ dict for {name net} $touched {
 puts "[dict size $touched] nets are routed again"
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/congestion_$eco_to.rpt
 
-# DETAILED ROUTE
-# A pin beside a moved cell can be left without an access point (DRT-1231) on a net that kept its
-# wires, and the route stops. The nets of such pins lose their wires too, and the route runs
-# again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-  utl::redirectStringBegin
-  set failed [catch {detailed_route -output_drc $::env(FLOW_BUILD)/${eco_to}_drc.rpt -droute_end_iter 40 -verbose 1} error]
-  set messages [utl::redirectStringEnd]
-  puts -nonewline $messages
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-  if {$attempt == 3 || ![llength $pins]} {
-    error $error
-  }
-  foreach {line name} $pins {
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "[$net getName] is routed again, for $name"
-  }
-}
-
-# FILLERS
-filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
-check_placement -verbose
-
-# SUPPLIES
-global_connect
-source [file join [file dirname [info script]] checks.tcl]
-check_supplies
-
-write_db $::env(FLOW_BUILD)/$eco_to.odb
-
-# REPORTS
-source [file join [file dirname [info script]] extract.tcl]
-extract_with_vias $::env(FLOW_BUILD)/$eco_to.spef
-read_spef -corner ss $::env(FLOW_BUILD)/$eco_to.spef
-read_spef -corner ff $::env(FLOW_BUILD)/$eco_to.spef
-set report_name $eco_to
-source [file join [file dirname [info script]] stage_report.tcl]
+write_db $::env(FLOW_BUILD)/${eco_to}_global.odb
