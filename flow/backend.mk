@@ -41,20 +41,12 @@ $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 # (the first on the routed database, the second on the first round's), since the repair estimates
 # the wires that it changes and the extraction then finds misses that the estimate did not. A round
 # is two sessions: route_eco.tcl repairs and routes globally, route_eco_route.tcl routes in detail.
-# The second starts again in a new session, three times at most, while the router stops on pins
-# without access (DRT-1231, exit status 3).
 ECO_SETTINGS = flow/route_eco.tcl flow/route_eco_route.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
 
 # $(1) is the round, $(2) the stage's name.
 define eco_round
-	rm -f $(BACKEND)/$(2)_noaccess.txt $(BACKEND)/$(2)_route_*.log
 	$(call backend_stage,route_eco,ECO_ROUND=$(1),$(2))
-	cd $(BACKEND) && for attempt in 1 2 3 4; do \
-	  FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUND=$(1) $(OPENROAD) -threads $(THREADS) -no_init -exit \
-	    $(CURDIR)/flow/route_eco_route.tcl > $(2)_route_$$attempt.log 2>&1; status=$$?; \
-	  [ $$status -eq 3 ] || break; \
-	done; \
-	[ $$status -eq 0 ] || { tail -20 $(2)_route_$$attempt.log; exit 1; }
+	$(call backend_stage,route_eco_route,ECO_ROUND=$(1),$(2)_route)
 endef
 
 $(BACKEND)/route_eco.sha256: FORCE

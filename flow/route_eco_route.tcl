@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # DETAILED ROUTE AFTER THE POST-ROUTE REPAIR
-# Reads ${eco_to}_global.odb, which route_eco.tcl wrote after its global route. The router can stop
-# with DRT-1231 on a pin that a moved or new neighbour left without an access point, on a net that
-# kept its wires. This script then writes those pins to ${eco_to}_noaccess.txt and exits with
-# status 3; the make rule starts it again in a new session, which takes the wires off those pins'
-# nets as well before it routes. A retry in the same session, after the router had stopped, left
-# 1,005 violations that 40 iterations did not reduce.
+# Reads ${eco_to}_global.odb, which route_eco.tcl wrote after its global route, and routes every
+# net again in detail from its global-route guides. Routed on top of the wires that the repair had
+# kept, the third pass stayed at about 1,000 violations for 40 iterations, most of them metal
+# spacing of clock nets to the M1 and M2 rails on nets that the repair had not touched; the
+# router's own check of the routed database (drt::check_drc) found none of that kind in the
+# densest 20 um window of them. The router also stopped twice on the same two untouched pins
+# without access (DRT-1231), and a retry in the same session did not converge.
 set eco_round $::env(ECO_ROUND)
 set eco_to [dict get {1 route_eco 2 route_eco2} $eco_round]
 read_db $::env(FLOW_BUILD)/${eco_to}_global.odb
@@ -17,43 +18,28 @@ source [file join [file dirname [info script]] read_constraints.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set noaccess_file $::env(FLOW_BUILD)/${eco_to}_noaccess.txt
-set noaccess {}
-if {[file exists $noaccess_file]} {
-  set channel [open $noaccess_file]
-  set noaccess [split [string trim [read $channel]] "\n"]
-  close $channel
-}
-foreach name $noaccess {
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error "pin $name: no such instance"
+# Every wire goes; the guides stay.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
-  set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "[$net getName] is routed again, for $name"
 }
+puts "$destroyed nets are routed again from their guides"
 
-utl::redirectStringBegin
-set failed [catch {detailed_route -output_drc $::env(FLOW_BUILD)/${eco_to}_drc.rpt -droute_end_iter 40 -verbose 1} error]
-set messages [utl::redirectStringEnd]
-puts -nonewline $messages
-if {$failed} {
-  set pins [lmap {line name} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
-    set name
-  }]
-  if {![llength $pins]} {
-    error $error
-  }
-  set channel [open $noaccess_file a]
-  puts $channel [join $pins "\n"]
-  close $channel
-  puts "DRT-1231 on [llength $pins] pins, written to $noaccess_file"
-  exit 3
+detailed_route -output_drc $::env(FLOW_BUILD)/${eco_to}_drc.rpt -droute_end_iter 40 -verbose 1
+
+# The route must end clean: the report lists every violation that is left.
+set report [open $::env(FLOW_BUILD)/${eco_to}_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+  error "detailed route ended with $violations violations ($::env(FLOW_BUILD)/${eco_to}_drc.rpt)"
 }
+puts "detailed route: 0 violations"
 
 # FILLERS
 filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
