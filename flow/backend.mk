@@ -41,6 +41,7 @@ $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 # (the first on the routed database, the second on the first round's), since the repair estimates
 # the wires that it changes and the extraction then finds misses that the estimate did not. A round
 # is two sessions: route_eco.tcl repairs and routes globally, route_eco_route.tcl routes in detail.
+# The second round also buffers resistive wires first (route_eco_wires.tcl).
 ECO_SETTINGS = flow/route_eco.tcl flow/route_eco_route.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
 
 # $(1) is the round, $(2) the stage's name.
@@ -56,7 +57,7 @@ $(BACKEND)/route_eco.odb: $(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(BACK
 $(BACKEND)/route_eco.spef: $(BACKEND)/route_eco.odb
 
 $(BACKEND)/route_eco2.sha256: FORCE
-	$(call stamp,$(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(ECO_SETTINGS))
+	$(call stamp,$(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef flow/route_eco_wires.tcl $(ECO_SETTINGS))
 $(BACKEND)/route_eco2.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(BACKEND)/route_eco2.sha256
 	$(call eco_round,2,route_eco2)
 

@@ -85,6 +85,12 @@ foreach inst [port_registers] {
 }
 puts "$port_buffers port register clock buffers"
 
+# RESISTIVE WIRES
+# The second round first buffers the nets whose loads lose their transition along the wire.
+if {$eco_round == 2} {
+  source [file join [file dirname [info script]] route_eco_wires.tcl]
+}
+
 # REPAIR
 # Transitions first, then setup at SS and hold at both corners. The repair estimates the wires
 # that it changes, so both repairs keep a margin for them (10% of the transition limit, 15 ps of
