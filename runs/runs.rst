@@ -176,5 +176,35 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 1,005
      - 
      - backend_third_pass.rst
+   * - repair after routing, third pass, first round, full detailed route
+     - c104a98
+     - route_eco
+     - +4.3 ps
+     - 0
+     - +11.8 ps SS, -5.2 ps FF
+     - 0
+     - 0
+     - 
+     - backend_third_pass.rst
+   * - repair after routing, third pass, second round
+     - f37b2b0
+     - route_eco2
+     - +11.7 ps
+     - 0
+     - +11.7 ps SS, -4.9 ps FF
+     - 0
+     - 0
+     - 
+     - backend_third_pass.rst
+   * - sign-off run, third pass
+     - f37b2b0
+     - signoff, SIGNOFF FAIL (routing, lvs, parasitics: 3 open nets; hold FF)
+     - +25.0 ps
+     - 0
+     - -6.0 ps FF
+     - 
+     - passed
+     - 5,359.4 um2
+     - backend_third_pass.rst
 
 Empty cells are figures that the stage does not produce.
