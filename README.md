@@ -61,7 +61,7 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 | `make bench` | signoff's lock, design, bench, mutant and coverage checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving a database under `build/flow` |
 | `make scan`, `make cts`, `make route`, `make route-eco`, `make finish`, `make gds` | the back-end stages under `build/backend` |
-| `make route-eco2` | a second post-route repair round on the first round's extracted database (not part of `make backend`) |
+| `make route-eco2` | both post-route repair rounds; the second works on the first round's extracted database and gives the final views (part of `make backend`) |
 | `make backend` | the back end to GDS, the layout picture and the scan shift simulation with its self-test |
 | `make views` | the hand-off views under `build/views`: GDS, abstract LEF, SS and FF Liberty, netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks (four-state X check, Vt mix, clock-gated share, clock transition and skew, macro clock offset, scan shift, floorplan on the final database) and their self-tests; a miss is open while its key stands in `signoff/pending` |
