@@ -103,7 +103,7 @@ place: $(BUILD)/placed.odb
 # CHECKS
 # CI places globally only, so the early sign-off run and the floorplan check read that database.
 early: $(BUILD)/global_place.odb
-	$(SIGNOFF) run signoff/digne_lpm.toml --early $(BUILD)/global_place.odb
+	$(SIGNOFF) run signoff/digne_lpm.toml --early $(BUILD)/global_place.odb --out build/signoff/early
 
 FPCHECK = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_STATS=$(BUILD)/synth_stats.txt \
   $(OPENROAD) -no_init -exit scripts/fpcheck.tcl
@@ -150,7 +150,7 @@ model:
 	$(PYTHON) model/test_lpm_model.py
 
 bench:
-	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 ci: bench gpl early fpcheck fpcheck-selftest
 
