@@ -42,7 +42,7 @@ $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 # the wires that it changes and the extraction then finds misses that the estimate did not. A round
 # is two sessions: route_eco.tcl repairs and routes globally, route_eco_route.tcl routes in detail.
 # The second round also buffers resistive wires first (route_eco_wires.tcl).
-ECO_SETTINGS = flow/route_eco.tcl flow/route_eco_route.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+ECO_SETTINGS = flow/route_eco.tcl flow/route_eco_route.tcl flow/guides.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
 
 # $(1) is the round, $(2) the stage's name.
 define eco_round

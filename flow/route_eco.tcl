@@ -12,9 +12,6 @@ set eco_spef [dict get {1 route_vias 2 route_eco} $eco_round]
 read_db $::env(FLOW_BUILD)/$eco_from.odb
 source [file join [file dirname [info script]] corners.tcl]
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] read_constraints.tcl]
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
@@ -24,6 +21,16 @@ set block [ord::get_db_block]
 # fall back on, stopped repair_design with EST-0104 (inconsistent parasitics state).
 read_spef -corner ss $::env(FLOW_BUILD)/$eco_spef.spef
 read_spef -corner ff $::env(FLOW_BUILD)/$eco_spef.spef
+
+# CONSTRAINTS
+# Read after the extraction, as the sign-off command reads them: at_mean_arrival takes as the
+# inputs' and outputs' reference the register nearest the mean clock arrival, and before the
+# extraction that is a register chosen on clock nets without wire. In the third pass the repair
+# read u_dispatch.key_q[4]/D at +8.0 ps of hold at FF on that reference, and -6.4 ps on the one
+# chosen after the extraction (the same database, route_eco.odb); sign-off read -6.0 ps.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_constraints.tcl]
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
@@ -85,12 +92,6 @@ foreach inst [port_registers] {
 }
 puts "$port_buffers port register clock buffers"
 
-# RESISTIVE WIRES
-# The second round first buffers the nets whose loads lose their transition along the wire.
-if {$eco_round == 2} {
-  source [file join [file dirname [info script]] route_eco_wires.tcl]
-}
-
 # REPAIR
 # Transitions first, then setup at SS and hold at both corners. The repair estimates the wires
 # that it changes, so both repairs keep a margin for them (10% of the transition limit, 15 ps of
@@ -99,9 +100,22 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+
+# RESISTIVE WIRES
+# The second round first buffers the nets whose loads lose their transition along the wire. It
+# does so inside the incremental global route: in the third pass it ran before
+# global_route -start_incremental, and three of its 15 new nets, whose buffers legalization did not
+# move, got no guides and stayed open after the detailed route.
+if {$eco_round == 2} {
+  source [file join [file dirname [info script]] route_eco_wires.tcl]
+}
+
+# The hold margin covers what the detailed route, which routes every net again, the clock nets
+# too, moves: in the third pass g_lane[12].u_lane.read_q[13]/SI read +13.2 ps at FF on the first
+# round's extraction and -4.9 ps at sign-off after the second round, with the margin at 8 ps.
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose -repair_tns 100
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 
 # Cells that the repair left as they were are locked while the new and resized ones are legalized,
 # so that only those move and fewer wires are routed again.
@@ -140,5 +154,10 @@ dict for {name net} $touched {
 }
 puts "[dict size $touched] nets are routed again"
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/congestion_$eco_to.rpt
+
+# Every signal net with two pins or more needs guides, or the detailed route leaves it open
+# without a violation.
+source [file join [file dirname [info script]] guides.tcl]
+check_guides $block
 
 write_db $::env(FLOW_BUILD)/${eco_to}_global.odb

@@ -13,9 +13,6 @@ set eco_to [dict get {1 route_eco 2 route_eco2} $eco_round]
 read_db $::env(FLOW_BUILD)/${eco_to}_global.odb
 source [file join [file dirname [info script]] corners.tcl]
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] read_constraints.tcl]
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Every wire goes; the guides stay.
@@ -57,5 +54,10 @@ source [file join [file dirname [info script]] extract.tcl]
 extract_with_vias $::env(FLOW_BUILD)/$eco_to.spef
 read_spef -corner ss $::env(FLOW_BUILD)/$eco_to.spef
 read_spef -corner ff $::env(FLOW_BUILD)/$eco_to.spef
+# The constraints follow the extraction, as in sign-off, so that the ports' reference register
+# is chosen on the extracted clock nets.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_constraints.tcl]
+set_propagated_clock [all_clocks]
 set report_name $eco_to
 source [file join [file dirname [info script]] stage_report.tcl]
