@@ -48,6 +48,30 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] clock_tree.tcl]
 puts "[upsize_clock_drivers 66.0] clock drivers resized"
 
+# upsize_clock_drivers judges a net by its loads. The SRAM's Liberty measures transition between
+# other thresholds than the cells', so in the third pass a macro clock pin read 63.9 ps at SS
+# behind a BUFx4 whose own output read 84.8 ps, against 80 ps for every clock pin. A clock driver
+# whose output is over the same limit takes the next size up too.
+set resized 0
+foreach net [clock_nets] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew <= 66.0} continue
+    set master [[$inst getMaster] getName]
+    set next [clock_next_size $master]
+    if {$next eq ""} {
+      puts [format "clock driver %s: %.1f ps, %s has no larger size" [$inst getName] $slew $master]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    puts [format "clock driver %s: %.1f ps, %s becomes %s" [$inst getName] $slew $master $next]
+    incr resized
+  }
+}
+puts "$resized clock drivers resized by their own output"
+
 # The resized clock drivers lost their nets' extracted parasitics, and the repair would time those
 # nets with wire-load models, that is without wire, and see their clock arrivals early. They are
 # the same cells in the same places with the same wires, so the extraction is read again, which
