@@ -127,9 +127,9 @@ global_route -start_incremental
 
 # RESISTIVE WIRES
 # The second round first buffers the nets whose loads lose their transition along the wire. It
-# does so inside the incremental global route: in the third pass it ran before
-# global_route -start_incremental, and three of its 15 new nets, whose buffers legalization did not
-# move, got no guides and stayed open after the detailed route.
+# does so inside the incremental global route, where the repair's own edits are made: in the
+# third pass it ran before global_route -start_incremental, and three of its 15 new nets got no
+# guides and stayed open after the detailed route.
 if {$eco_round == 2} {
   source [file join [file dirname [info script]] route_eco_wires.tcl]
 }
