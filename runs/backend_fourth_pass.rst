@@ -19,3 +19,19 @@ Fixes (commits 4d0580b, d5b3d55)
 * The midpoint buffers are inserted after ``global_route -start_incremental``. After ``-end_incremental`` the stage stops if any signal net with two pins or more has no guides (``flow/guides.tcl``). On the third pass's ``route_eco2_global.odb`` that check stops with the three nets above; on ``route_eco_global.odb`` it passes.
 * Hold margin 15 ps in both rounds (8 ps before).
 * A clock driver whose own output is over 66 ps at SS also takes the next size up.
+
+First round
+-----------
+
+4 clock drivers resized by their loads and 6 by their own output (the six macro clock chain ends, 83.7 to 84.9 ps, BUFx4 to BUFx6f), 2 port-register clock buffers, 153 transition buffers in 145 nets, 16 cells resized for setup, 280 hold buffers for 234 endpoints under the 15 ps margin; 920 nets lost their wires, and every signal net had guides. Detailed route: 16,499, 2,813, 2,057, 37, 4, 4, then 0 violations, 62 minutes at 8 threads, 27.9 GB peak.
+
+Its extraction: setup +7.2 ps at SS (TNS 0), +281.6 ps at FF; hold +12.1 ps at SS and -5.5 ps at FF (TNS -17.1 ps); 101 signal pins over 160 ps at SS (44 in the third pass's first round); worst clock pin 61.1 ps.
+
+Why hold still missed after a 15 ps margin. The worst endpoint, ``g_lane[12].u_lane.read_q[66]/SI`` (from ``key_q[57]`` of the same lane), was timed in two sessions: the repair's state (``route.odb``, its extraction, the clock drivers resized, the extraction read again) gave +16.1 ps, the routed first round -5.5 ps. The data path is the same (34.9 ps). The launch clock arrived 24.8 ps earlier after the round: the balance buffer in front of lane 12's lookup gate took 48.3 ps with its input wire before and 25.0 ps after, because the net ``clknet_leaf_20_core_clk`` went from 29.7 fF to 19.2 fF when the round's detailed route, which takes every wire off, routed it again from its guides. So the repair times hold on the clock wires of the stage before, and the full detailed route then moves clock arrivals by up to 25 ps. A margin does not close that; keeping the clock wires, or an ECO on the routed database that keeps them, would.
+
+A hold ECO on the routed database, tried
+----------------------------------------
+
+``flow/hold_eco.tcl`` (not part of the build) reads a routed, extracted database with the constraints after the extraction, puts a BUFx2 in front of every endpoint under +3 ps of hold at either corner that keeps 40 ps of setup, legalizes only the new buffers, takes the wires off their nets only, and routes them with every other wire kept. On the first round's database it found 8 endpoints (lane 12's read registers, -5.5 to +1.8 ps) and put in 8 buffers; one pass was enough on its own timing, and every net had guides. Its detailed route on top of the kept wires went from 0 violations at 10% of the first pass to 364 at 20% and 700 at 70%, after 30 minutes, the same behaviour as the third pass's routes on kept wires.
+
+That trial ran at 4 threads beside the second round's detailed route at 8. Together they passed the machine's 47 GB (26 GB for the trial, 29 GB for the round), and the kernel killed the round's router at 80% of its first pass (``Out of memory: Killed process ... openroad.bin``). The trial was stopped and the second round started again alone, 70 minutes later than planned. Only one detailed route runs at a time from here on.

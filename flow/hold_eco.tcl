@@ -1,0 +1,138 @@
+# NOT PART OF THE BUILD. No make target calls this stage: its one trial (fourth pass, on the first
+# round's database, runs/backend_fourth_pass.rst) put 8 buffers in and its detailed route on top
+# of the kept wires stood at 700 violations at 70% of the first pass after 30 minutes, when it was
+# stopped. It stays as the starting point of the hold ECO revision.
+source [file join [file dirname [info script]] settings.tcl]
+
+# HOLD ECO ON THE ROUTED DATABASE
+# The post-route rounds route every net again, the clock nets too, and that moves clock arrivals:
+# in the fourth pass the wire from clkbuf_leaf_20_core_clk to lane 12's lookup gate went from
+# 29.7 fF to 19.2 fF when the first round routed it again, and the launch clock of
+# g_lane[12].u_lane.key_q[57] arrived 24.8 ps earlier at FF than the repair had timed it. So the
+# last hold misses are mended here, on the second round's routed and extracted database, with
+# every clock wire and every untouched net kept as it is: a buffer in front of each endpoint
+# that is under the target at either corner, placed beside it, and only the nets of the new
+# buffers routed. Reads ${eco_from}.odb and .spef, writes ${eco_to}.odb and .spef.
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+read_db $::env(FLOW_BUILD)/$eco_from.odb
+source [file join [file dirname [info script]] corners.tcl]
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+read_spef -corner ss $::env(FLOW_BUILD)/$eco_from.spef
+read_spef -corner ff $::env(FLOW_BUILD)/$eco_from.spef
+# The constraints follow the extraction, as in sign-off (see route_eco.tcl).
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] read_constraints.tcl]
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The target leaves 3 ps for the difference between this extraction and sign-off's (1.1 ps at
+# FF in the third pass) and for the new buffers' short wires. An endpoint is buffered only where
+# its setup slack at SS keeps 40 ps after the buffer (a BUFx2 at SS takes about 25 ps).
+set hold_target 3.0
+set setup_floor 40.0
+set hold_master BUFx2_ASAP7_75t_R
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+set inserted 0
+set skipped {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_target] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[dict exists $ends $name] || $name in $skipped} continue
+    dict set ends $name [list $pin [get_property $path slack]]
+  }
+  if {![dict size $ends]} break
+  puts "pass $pass: [dict size $ends] endpoints under $hold_target ps of hold"
+  dict for {name entry} $ends {
+    lassign $entry pin slack
+    if {[get_property $pin is_port]} {
+      lappend skipped $name
+      puts [format "%s: %.1f ps of hold, an output port, left" $name $slack]
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $setup_floor} {
+      lappend skipped $name
+      puts [format "%s: %.1f ps of hold, %.1f ps of setup, left" $name $slack $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    set label "hold_eco_$inserted"
+    insert_buffer -buffer_cell $hold_master -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $label -net_name ${label}_net
+    puts [format "%s: %.1f ps of hold, %.1f ps of setup, buffer %s" $name $slack $setup $label]
+    incr inserted
+  }
+}
+puts "$inserted hold buffers, [llength $skipped] endpoints left"
+
+# Only the new buffers move: every other cell is locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[string match hold_eco_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets of the new buffers lose their wires; every other wire stays.
+set touched {}
+foreach inst [$block getInsts] {
+  if {![string match hold_eco_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $touched] nets are routed again"
+global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/congestion_$eco_to.rpt
+source [file join [file dirname [info script]] guides.tcl]
+check_guides $block
+
+detailed_route -output_drc $::env(FLOW_BUILD)/${eco_to}_drc.rpt -droute_end_iter 40 -verbose 1
+set report [open $::env(FLOW_BUILD)/${eco_to}_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations > 0} {
+  error "detailed route ended with $violations violations ($::env(FLOW_BUILD)/${eco_to}_drc.rpt)"
+}
+puts "detailed route: 0 violations"
+
+# FILLERS AND SUPPLIES
+filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
+check_placement -verbose
+global_connect
+source [file join [file dirname [info script]] checks.tcl]
+check_supplies
+write_db $::env(FLOW_BUILD)/$eco_to.odb
+
+# REPORTS
+source [file join [file dirname [info script]] extract.tcl]
+extract_with_vias $::env(FLOW_BUILD)/$eco_to.spef
+read_spef -corner ss $::env(FLOW_BUILD)/$eco_to.spef
+read_spef -corner ff $::env(FLOW_BUILD)/$eco_to.spef
+set report_name $eco_to
+source [file join [file dirname [info script]] stage_report.tcl]
