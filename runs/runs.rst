@@ -206,5 +206,35 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,359.4 um2
      - backend_third_pass.rst
+   * - repair after routing, fourth pass, first round
+     - d5b3d55
+     - route_eco
+     - +7.2 ps
+     - 0
+     - +12.1 ps SS, -5.5 ps FF
+     - 0
+     - 0
+     - 
+     - backend_fourth_pass.rst
+   * - repair after routing, fourth pass, second round
+     - d5b3d55
+     - route_eco2
+     - +24.6 ps
+     - 0
+     - +17.2 ps SS, +0.9 ps FF
+     - 0
+     - 0
+     - 
+     - backend_fourth_pass.rst
+   * - sign-off run, fourth pass
+     - d5b3d55
+     - signoff, SIGNOFF FAIL (routing, lvs, parasitics, slack on stale pending rows; electrical open, 119 pins)
+     - +24.6 ps
+     - 0
+     - +0.9 ps FF
+     - 
+     - passed
+     - 5,383.3 um2
+     - backend_fourth_pass.rst
 
 Empty cells are figures that the stage does not produce.

@@ -6,7 +6,7 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 ## Status
 
-The design is not signed off. Its last full sign-off run (third pass, flow of commit f37b2b0, runs/backend_third_pass.rst) ends SIGNOFF FAIL: 21 checks pass, among them DRC, IR drop, power, equivalence, gate-level simulation and crossings, and setup is met at SS (+25.0 ps), with port skew, clock transition and the scan ports' budgets passing too. What misses: hold at FF by 6.0 ps (20 endpoints), 2 signal pins over 160 ps, and three open nets made by the second post-route round's midpoint buffers, which fail routing, lvs and parasitics. slack, clocks and sdc also failed because their old pending rows matched nothing; `signoff/pending` now lists each miss of this run with its figure and cause, and has not been through a second run. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
+The design is not signed off. Its last full sign-off run (fourth pass, flow of commit d5b3d55, runs/backend_fourth_pass.rst) ends SIGNOFF FAIL with 23 checks passing: setup is met at SS (+24.6 ps) and hold at FF (+0.9 ps) in both modes, the three open nets of the third pass are gone, and DRC, LVS's tracing, IR drop, power, equivalence, gate-level simulation, crossings, port skew and clock transition pass. routing, lvs, parasitics and slack failed only because their pending rows from the third pass now match nothing; those rows are removed. What misses: 119 signal pins over 160 ps at SS (worst 200.2 ps), 114 of them scan-enable pins behind the second post-route round's midpoint buffers (`electrical`, open). `signoff/pending` as now written has not been through another run. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -16,15 +16,15 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 | at most 8.0 cycles per lookup at 20 reads or more | 7.04 cycles at 22.2 reads | sign-off run of the frozen design |
 | result within 3n + 4 cycles | 3n + 3 on isolated lookups | bench `+test=basic` |
 | about 48,000 cells, `LANES` 10 to 14 | 34,131 at `LANES` 14 after synthesis, 29% under the estimate without padding | `make synth`, runs/synthesis_trial.rst |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | +25.0 ps, both modes | sign-off run (third pass), `slack` |
-| hold at SS and FF, 5 ps uncertainty | -6.0 ps at FF, 20 endpoints, both modes | sign-off run (third pass), `slack` (pending) |
-| signal transition at most 160 ps | 2 pins over at SS, worst 180.6 ps | sign-off run (third pass), `electrical` (pending) |
-| clock nets at most 80 ps | 6 macro clock chain outputs at 83.7 to 84.9 ps at SS; sign-off's 60 ps at TT met | `make own-checks` (pending), sign-off `clocks` |
-| port registers within sign-off's skew window | met at every corner | sign-off run (third pass), `clocks` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | +24.6 ps, both modes | sign-off run (fourth pass), `slack` |
+| hold at SS and FF, 5 ps uncertainty | +0.9 ps at FF, both modes | sign-off run (fourth pass), `slack` |
+| signal transition at most 160 ps | 119 pins over at SS, worst 200.2 ps (25 at TT, 34 at FF) | sign-off run (fourth pass), `electrical` (pending) |
+| clock nets at most 80 ps | 60.5 ps at SS, 45.8 ps at FF; sign-off's 60 ps at TT met | `make own-checks` (fourth pass), sign-off `clocks` |
+| port registers within sign-off's skew window | met at every corner | sign-off run (fourth pass), `clocks` |
 | IR drop at most 2% per rail, 3 mW per macro | 0.54% VDD, 0.56% VSS, supplies at the M7 pins (estimate: typical-only macro) | sign-off run, `ir` |
-| power on the workload | 71.8 mW at TT (estimate) | sign-off run (third pass), `power` |
-| DRC and LVS | DRC passed; LVS fails on 3 open nets (LVS traces metal to the cell pins) | sign-off run (third pass), `drc`, `lvs` (pending) |
-| SLVT at most 25% of instances | 5.6% of 41,052 logic instances | `make own-checks` (third pass) |
+| power on the workload | 71.8 mW at TT (estimate) | sign-off run (fourth pass), `power` |
+| DRC and LVS | DRC passed; LVS's tracing of metal to the cell pins finds no open net (it failed only on its stale pending row) | sign-off run (fourth pass), `drc`, `lvs` |
+| SLVT at most 25% of instances | 5.5% of 41,374 logic instances | `make own-checks` (fourth pass) |
 | clock-gated share (plan: at least 80%) | 94.9% of 4,718 flops | `make own-checks` |
 | no control output unknown after reset | none, on the RTL and the final netlist (Icarus, four-state) | `make own-checks` |
 | 12 scan chains within 10%, shift through every chain | 393 to 394 flops, shift simulation passes on the final netlist | `make scan`, `make own-checks` |
@@ -32,18 +32,17 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 | mutants 26 of 30 caught, 14 of 20 in control | passed (survivors listed below) | sign-off run, `mutants` |
 | coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | sign-off run, `coverage`, also in CI |
 
-Figures in the table marked third pass come from `make signoff THREADS=8` in a clean clone, started from an empty build at commit d5cfcda and continued with `git pull` after each fix, last at commit f37b2b0; its sign-off figures are in `runs/signoff.csv`. The clock tree and routing ran the flow of commit 1580282, the post-route rounds those of c104a98 and f37b2b0 (runs/backend_third_pass.rst says how the first round's database was kept across f37b2b0). The other rows come from the second pass (the frozen RTL 9559f2c built by the stages of commit d2a25dc, sign-off at commit e2a2f30). The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+Figures in the table marked fourth pass come from `make signoff THREADS=8` in the clean clone of the third pass, pulled to commit d5b3d55: synthesis, placement, scan, the clock tree, routing and the routed extraction were kept from the third pass (their inputs' content did not change), and both post-route rounds, the views, the GDS, the sign-off run and the own checks ran again. Its sign-off figures are in `runs/signoff.csv`. Commits after d5b3d55 change comments, records and `signoff/pending` only. The clock tree and routing ran the flow of commit 1580282 (runs/backend_third_pass.rst). The other rows come from the second pass (the frozen RTL 9559f2c built by the stages of commit d2a25dc, sign-off at commit e2a2f30). The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
 Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests (the clock checks' self-test again sees clock skew fail on the fabric clock, and the floorplan check's routed-layer test is seen to fail on a pin, a strap and a wire on M8), and the RTL freeze.
 
-Open (the rows of `signoff/pending`, from the third pass's run):
+Open (the rows of `signoff/pending`, from the fourth pass's run):
 
-- hold at FF, -6.0 ps at 20 endpoints in both modes: the post-route repair keeps 8 ps of margin and times the nets that it changes without wire (wire-load models, EST-0027);
-- three open nets from the second post-route round's midpoint buffers (routing, lvs, parasitics), not yet diagnosed;
-- 2 signal pins over 160 ps at SS (worst 180.6 ps);
-- the own clock checks: 6 macro clock chain outputs over 80 ps, a core-clock spread of 133.9 ps against the own target of 112 ps, and 5 macro clock pins more than 30 ps ahead of the mean flop arrival;
+- transition: 119 signal pins over 160 ps at SS, 114 of them scan-enable pins behind the second post-route round's midpoint buffers, which the round's repair times without wire;
+- hold at FF is met by 0.9 ps only: the post-route repair times hold on the clock wires of the stage before, and its full detailed route moves clock arrivals by up to 25 ps (runs/backend_fourth_pass.rst); a hold ECO that keeps the clock wires (`flow/hold_eco.tcl`, not part of the build) did not route clean in its one trial;
+- the own clock checks: a core-clock spread of 134.9 ps against the own target of 112 ps, and 8 of 12 macro clock pins more than 30 ps ahead of the mean flop arrival;
 - `signoff/pending` as now written has not been through a second sign-off run;
-- `make signoff` from a clean checkout ran to the end in the clean clone, with the fixes above pulled during the run; the post-route repair's detailed route now takes every wire off and routes from the guides (60 minutes a round at 8 threads), after routing on top of the kept wires stayed near 1,000 violations;
+- `make signoff` from a clean checkout: the fourth pass kept the third pass's stages up to the routed extraction in the same clone (their inputs did not change); a build from an empty folder was last run in the third pass;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
 
