@@ -136,10 +136,16 @@ if {$eco_round == 2} {
 
 # The hold margin covers what the detailed route, which routes every net again, the clock nets
 # too, moves: in the third pass g_lane[12].u_lane.read_q[13]/SI read +13.2 ps at FF on the first
-# round's extraction and -4.9 ps at sign-off after the second round, with the margin at 8 ps.
+# round's extraction and -4.9 ps at sign-off after the second round, with the margin at 8 ps. In
+# the fourth pass, with 15 ps, the first round's worst endpoint went from +16.1 ps to -5.5 ps, its
+# launch clock 24.8 ps earlier once clknet_leaf_20_core_clk was routed again, and the second
+# round's ended at +0.9 ps. The second round's route is the last before sign-off, so its margin is
+# 25 ps, which covers the largest move measured; the first round's misses are repaired again in
+# the second, and its margin stays at 15 ps.
+set hold_margin [dict get {1 15 2 25} $eco_round]
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose -repair_tns 100
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Cells that the repair left as they were are locked while the new and resized ones are legalized,
 # so that only those move and fewer wires are routed again.

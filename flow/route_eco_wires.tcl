@@ -3,11 +3,48 @@
 # $block set. A load pin over 150 ps at SS whose driver's own output is under 60% of that loses its
 # transition along the wire, which a larger driver does not mend. The repair that follows sees its
 # new nets without wire and took such nets for mended: in the third pass wire14928/A read 333.6 ps
-# before the first round and 302.9 ps after it, at the end of 56 um of wire from a BUFx6f. Each
-# such net gets one buffer halfway between its driver and the centre of its slow loads, on the
-# extracted parasitics and before any other change. insert_buffer appends a number to the names
-# given.
-set midpoint_master BUFx4_ASAP7_75t_R
+# before the first round and 302.9 ps after it, at the end of 56 um of wire from a BUFx6f.
+#
+# The slow loads of such a net are split into clusters, and each cluster gets one buffer halfway
+# between the net's driver and the cluster's centre, on the extracted parasitics and before any
+# other change. In the fourth pass each net took one BUFx4 for all its slow loads: on the scan
+# enable nets that was up to 37 loads, and midpoint_917021/Y read 190.1 ps at SS at sign-off with
+# 114 scan-enable pins behind such buffers over 160 ps, since the repair timed the new nets without
+# wire, as it times every net that it changes, and took a BUFx4 with 37 loads for mended. With no
+# wire counted by the repair, the buffers are sized here, by the loads that they get: a cluster
+# holds at most 12 loads within 40 um of half perimeter, and its buffer is a BUFx6f, which has one
+# and a half times the BUFx4's drive for a third of its loads. insert_buffer appends a number to
+# the names given.
+set midpoint_master BUFx6f_ASAP7_75t_R
+set cluster_loads 12
+set cluster_span 40.0
+
+# Returns the pin's location in um.
+proc pin_location {pin dbu} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Splits a list of {pin x y} into clusters of at most $limit loads within $span um of half
+# perimeter, halving at the median of the longer side of their bounding box.
+proc split_loads {loads limit span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && $width + $height <= $span} {
+    return [list $loads]
+  }
+  if {[llength $loads] < 2} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_loads [lrange $sorted $half end] $limit $span]]
+}
+
 set slow_loads {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
   if {[get_property $pin is_clock]} continue
@@ -20,27 +57,32 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
   if {[get_property $driver slew_max] >= 0.6 * $slew} continue
   dict lappend slow_loads [get_full_name $net] $pin
 }
+set dbu [$block getDbUnitsPerMicron]
 set midpoint_buffers 0
+set midpoint_nets 0
 dict for {net_name pins} $slow_loads {
   set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
-  set driver_term [sta::sta_to_db_pin $driver]
-  lassign [$driver_term getAvgXY] found x0 y0
-  set xs 0.0
-  set ys 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
+  lassign [pin_location $driver $dbu] x0 y0
+  set loads [lmap pin $pins {list $pin {*}[pin_location $pin $dbu]}]
+  set clusters [split_loads $loads $cluster_loads $cluster_span]
+  foreach cluster $clusters {
+    set cluster_pins [lmap load $cluster {lindex $load 0}]
+    set xs 0.0
+    set ys 0.0
+    foreach load $cluster {
+      set xs [expr {$xs + [lindex $load 1]}]
+      set ys [expr {$ys + [lindex $load 2]}]
+    }
+    set x [expr {($x0 + $xs / [llength $cluster]) / 2.0}]
+    set y [expr {($y0 + $ys / [llength $cluster]) / 2.0}]
+    set worst [tcl::mathfunc::max {*}[lmap pin $cluster_pins {get_property $pin slew_max}]]
+    set label "midpoint_$midpoint_buffers"
+    insert_buffer -buffer_cell $midpoint_master -load_pins $cluster_pins -location [list $x $y] \
+      -buffer_name $label -net_name ${label}_net
+    puts [format "%s: %d of %d slow loads up to %.1f ps, buffer %s at (%.1f, %.1f)" $net_name \
+      [llength $cluster_pins] [llength $pins] $worst $label $x $y]
+    incr midpoint_buffers
   }
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {($x0 + $xs / [llength $pins]) / 2.0 / $dbu}]
-  set y [expr {($y0 + $ys / [llength $pins]) / 2.0 / $dbu}]
-  set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-  set label "midpoint_$midpoint_buffers"
-  insert_buffer -buffer_cell $midpoint_master -load_pins $pins -location [list $x $y] \
-    -buffer_name $label -net_name ${label}_net
-  puts [format "%s: %d loads up to %.1f ps, buffer %s at (%.1f, %.1f)" $net_name [llength $pins] \
-    $worst $label $x $y]
-  incr midpoint_buffers
+  incr midpoint_nets
 }
-puts "$midpoint_buffers midpoint buffers"
+puts "$midpoint_buffers midpoint buffers on $midpoint_nets nets"
