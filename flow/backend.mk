@@ -8,10 +8,16 @@ BACKEND_SETTINGS = flow/corners.tcl flow/read_constraints.tcl \
 
 .PHONY: scan cts route route-eco route-eco2 finish gds layout-image scan-sim scan-sim-selftest backend
 
-# $(1) is the script, $(2) extra environment, $(3) the log's name if not the script's.
+# The post-route rounds run alone, each detailed route near 28 GB, so they take ECO_THREADS (14 of
+# the machine's 15 cores) where the stages before them run beside other work with THREADS. Each
+# count is fixed, so that a run repeats exactly.
+ECO_THREADS ?= 14
+
+# $(1) is the script, $(2) extra environment, $(3) the log's name if not the script's, $(4) the
+# thread count if not THREADS.
 define backend_stage
 	cd $(BACKEND) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) PLACED_ODB=$(CURDIR)/$(BUILD)/placed.odb $(2) \
-	  $(OPENROAD) -threads $(THREADS) -no_init -exit $(CURDIR)/flow/$(1).tcl > $(or $(3),$(1)).log 2>&1 \
+	  $(OPENROAD) -threads $(or $(4),$(THREADS)) -no_init -exit $(CURDIR)/flow/$(1).tcl > $(or $(3),$(1)).log 2>&1 \
 	  || { tail -20 $(or $(3),$(1)).log; exit 1; }
 endef
 
@@ -46,8 +52,8 @@ ECO_SETTINGS = flow/route_eco.tcl flow/route_eco_route.tcl flow/guides.tcl flow/
 
 # $(1) is the round, $(2) the stage's name.
 define eco_round
-	$(call backend_stage,route_eco,ECO_ROUND=$(1),$(2))
-	$(call backend_stage,route_eco_route,ECO_ROUND=$(1),$(2)_route)
+	$(call backend_stage,route_eco,ECO_ROUND=$(1),$(2),$(ECO_THREADS))
+	$(call backend_stage,route_eco_route,ECO_ROUND=$(1),$(2)_route,$(ECO_THREADS))
 endef
 
 $(BACKEND)/route_eco.sha256: FORCE
