@@ -156,9 +156,11 @@ ci: bench gpl early fpcheck fpcheck-selftest
 
 # SIGN-OFF
 # The whole build to GDS with the hand-off views, the sign-off command with its figures recorded,
-# and the own checks, which run even when sign-off fails, so that every miss is reported.
+# and the own checks, which run even when sign-off fails, so that every miss is reported. The
+# sign-off run comes last and alone, so it takes SIGNOFF_JOBS of the machine's 15 cores.
+SIGNOFF_JOBS ?= 14
 signoff: backend views
-	$(SIGNOFF) run signoff/digne_lpm.toml -j $(THREADS) --record; status=$$?; \
+	$(SIGNOFF) run signoff/digne_lpm.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
