@@ -139,10 +139,11 @@ if {$eco_round == 2} {
 # round's extraction and -4.9 ps at sign-off after the second round, with the margin at 8 ps. In
 # the fourth pass, with 15 ps, the first round's worst endpoint went from +16.1 ps to -5.5 ps, its
 # launch clock 24.8 ps earlier once clknet_leaf_20_core_clk was routed again, and the second
-# round's ended at +0.9 ps. The second round's route is the last before sign-off, so its margin is
-# 25 ps, which covers the largest move measured; the first round's misses are repaired again in
-# the second, and its margin stays at 15 ps.
-set hold_margin [dict get {1 15 2 25} $eco_round]
+# round's ended at +0.9 ps. A margin that covers the largest such move costs too many buffers: on
+# the routed database at FF, 262 endpoints lie under 15 ps, 821 under 18, 1,497 under 20 and 3,324
+# under 25 (fifth pass), while after the first round only a few endpoints missed. The margin stays
+# at 15 ps in both rounds; the moves themselves are what needs mending.
+set hold_margin 15
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -25,7 +25,7 @@ proc pin_location {pin dbu} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Splits a list of {pin x y} into clusters of at most $limit loads within $span um of half
+# Splits a list of {pin x y ...} into clusters of at most $limit loads within $span um of half
 # perimeter, halving at the median of the longer side of their bounding box.
 proc split_loads {loads limit span} {
   set xs [lmap load $loads {lindex $load 1}]
@@ -55,15 +55,16 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} continue
   if {[get_property $driver slew_max] >= 0.6 * $slew} continue
-  dict lappend slow_loads [get_full_name $net] $pin
+  dict lappend slow_loads [get_full_name $net] [list $pin $slew]
 }
 set dbu [$block getDbUnitsPerMicron]
 set midpoint_buffers 0
 set midpoint_nets 0
-dict for {net_name pins} $slow_loads {
+# Each load is {pin x y slew}, its slew read before any buffer goes in.
+dict for {net_name slow} $slow_loads {
   set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
   lassign [pin_location $driver $dbu] x0 y0
-  set loads [lmap pin $pins {list $pin {*}[pin_location $pin $dbu]}]
+  set loads [lmap load $slow {list [lindex $load 0] {*}[pin_location [lindex $load 0] $dbu] [lindex $load 1]}]
   set clusters [split_loads $loads $cluster_loads $cluster_span]
   foreach cluster $clusters {
     set cluster_pins [lmap load $cluster {lindex $load 0}]
@@ -75,12 +76,12 @@ dict for {net_name pins} $slow_loads {
     }
     set x [expr {($x0 + $xs / [llength $cluster]) / 2.0}]
     set y [expr {($y0 + $ys / [llength $cluster]) / 2.0}]
-    set worst [tcl::mathfunc::max {*}[lmap pin $cluster_pins {get_property $pin slew_max}]]
+    set worst [tcl::mathfunc::max {*}[lmap load $cluster {lindex $load 3}]]
     set label "midpoint_$midpoint_buffers"
     insert_buffer -buffer_cell $midpoint_master -load_pins $cluster_pins -location [list $x $y] \
       -buffer_name $label -net_name ${label}_net
     puts [format "%s: %d of %d slow loads up to %.1f ps, buffer %s at (%.1f, %.1f)" $net_name \
-      [llength $cluster_pins] [llength $pins] $worst $label $x $y]
+      [llength $cluster_pins] [llength $slow] $worst $label $x $y]
     incr midpoint_buffers
   }
   incr midpoint_nets
