@@ -236,5 +236,25 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,383.3 um2
      - backend_fourth_pass.rst
+   * - detailed route from an empty folder, fifth pass
+     - bdf9617
+     - route, extracted (the third pass's figures repeated)
+     - -56.2 ps
+     - -1,302.5 ps
+     - +19.2 ps SS, +3.1 ps FF
+     - 0
+     - 0
+     - 
+     - backend_fifth_pass.rst
+   * - repair after routing, fifth pass, first round
+     - 16d94fa
+     - route_eco (the fourth pass's figures repeated)
+     - +7.2 ps
+     - 0
+     - +12.1 ps SS, -5.5 ps FF
+     - 0
+     - 0
+     - 
+     - backend_fifth_pass.rst
 
 Empty cells are figures that the stage does not produce.

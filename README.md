@@ -8,6 +8,8 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 The design is not signed off. Its last full sign-off run (fourth pass, flow of commit d5b3d55, runs/backend_fourth_pass.rst) ends SIGNOFF FAIL with 23 checks passing: setup is met at SS (+24.6 ps) and hold at FF (+0.9 ps) in both modes, the three open nets of the third pass are gone, and DRC, LVS's tracing, IR drop, power, equivalence, gate-level simulation, crossings, port skew and clock transition pass. routing, lvs, parasitics and slack failed only because their pending rows from the third pass now match nothing; those rows are removed. What misses: 119 signal pins over 160 ps at SS (worst 200.2 ps), 114 of them scan-enable pins behind the second post-route round's midpoint buffers (`electrical`, open). `signoff/pending` as now written has not been through another run. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
 
+A fifth pass (runs/backend_fifth_pass.rst) built the design again from an empty folder: synthesis, placement, scan, the clock tree, routing and the routed extraction repeat the third pass figure for figure. Its first post-route round, at 14 threads, repeats the fourth pass's first round (setup +7.2 ps at SS, hold -5.5 ps at FF before the second round). Its second round, whose midpoint buffers now take clusters of at most 12 loads on a BUFx6f (commits c375ee6 and a2753b8), the views, the GDS and the sign-off run did not run within the session, so the fix of the transition misses is not yet measured, and every sign-off figure below is still the fourth pass's.
+
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
 | target (specification) | measured | run |
@@ -32,17 +34,17 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 | mutants 26 of 30 caught, 14 of 20 in control | passed (survivors listed below) | sign-off run, `mutants` |
 | coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | sign-off run, `coverage`, also in CI |
 
-Figures in the table marked fourth pass come from `make signoff THREADS=8` in the clean clone of the third pass, pulled to commit d5b3d55: synthesis, placement, scan, the clock tree, routing and the routed extraction were kept from the third pass (their inputs' content did not change), and both post-route rounds, the views, the GDS, the sign-off run and the own checks ran again. Its sign-off figures are in `runs/signoff.csv`. Commits after d5b3d55 change comments, records and `signoff/pending` only. The clock tree and routing ran the flow of commit 1580282 (runs/backend_third_pass.rst). The other rows come from the second pass (the frozen RTL 9559f2c built by the stages of commit d2a25dc, sign-off at commit e2a2f30). The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+Figures in the table marked fourth pass come from `make signoff THREADS=8` in the clean clone of the third pass, pulled to commit d5b3d55: synthesis, placement, scan, the clock tree, routing and the routed extraction were kept from the third pass (their inputs' content did not change), and both post-route rounds, the views, the GDS, the sign-off run and the own checks ran again. Its sign-off figures are in `runs/signoff.csv`. Commits 7f77ac7 to bdf9617 change comments, records and `signoff/pending` only; commits c375ee6 to a2753b8 change the second round's midpoint buffers and the thread counts of the post-route rounds and the sign-off run, and the fourth pass's figures come from before them. The clock tree and routing ran the flow of commit 1580282 (runs/backend_third_pass.rst). The other rows come from the second pass (the frozen RTL 9559f2c built by the stages of commit d2a25dc, sign-off at commit e2a2f30). The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
 Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests (the clock checks' self-test again sees clock skew fail on the fabric clock, and the floorplan check's routed-layer test is seen to fail on a pin, a strap and a wire on M8), and the RTL freeze.
 
 Open (the rows of `signoff/pending`, from the fourth pass's run):
 
-- transition: 119 signal pins over 160 ps at SS, 114 of them scan-enable pins behind the second post-route round's midpoint buffers, which the round's repair times without wire;
-- hold at FF is met by 0.9 ps only: the post-route repair times hold on the clock wires of the stage before, and its full detailed route moves clock arrivals by up to 25 ps (runs/backend_fourth_pass.rst); a hold ECO that keeps the clock wires (`flow/hold_eco.tcl`, not part of the build) did not route clean in its one trial;
+- transition: 119 signal pins over 160 ps at SS, 114 of them scan-enable pins behind the second post-route round's midpoint buffers, which the round's repair times without wire; the round now splits such loads into clusters of at most 12 on a BUFx6f (fifth pass), not yet routed or signed off;
+- hold at FF is met by 0.9 ps only: the post-route repair times hold on the clock wires of the stage before, and its full detailed route moves clock arrivals by up to 25 ps (runs/backend_fourth_pass.rst); a margin wide enough to cover the moves (25 ps) would take about 3,300 endpoints at FF instead of 262 (fifth pass), and a hold ECO that keeps the clock wires (`flow/hold_eco.tcl`, not part of the build) did not route clean in its one trial;
 - the own clock checks: a core-clock spread of 134.9 ps against the own target of 112 ps, and 8 of 12 macro clock pins more than 30 ps ahead of the mean flop arrival;
 - `signoff/pending` as now written has not been through a second sign-off run;
-- `make signoff` from a clean checkout: the fourth pass kept the third pass's stages up to the routed extraction in the same clone (their inputs did not change); a build from an empty folder was last run in the third pass;
+- `make signoff` from a clean checkout: the fifth pass built from an empty folder through the first post-route round; the second round, the views, the GDS, the sign-off run and the own checks did not run within the session;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
 
@@ -67,7 +69,7 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 | `make trial` | synthesis at `LANES` 10, 12 and 14 |
 | `make bitcount` | bits between top-level instances |
 
-Pass `THREADS=8` (the default) to repeat the recorded runs exactly. `build/` is a scratch folder. A stage is redone when the content of its inputs changes.
+The stages run at `THREADS=8` (the default), the two post-route rounds at `ECO_THREADS=14` and the sign-off run at `SIGNOFF_JOBS=14`, since those run alone; pass the same counts to repeat a recorded run exactly. The fourth pass ran its post-route rounds and its sign-off run at 8. `build/` is a scratch folder. A stage is redone when the content of its inputs changes.
 
 ## Layout of the repository
 
