@@ -93,8 +93,10 @@ committed scripts.
 Not run, or not finished
 ------------------------
 
-* The second round began at 03:30 with the committed scripts and was stopped when the session
-  ended, before its detailed route had finished.
+* The second round began with the committed scripts on the first round's extraction. Its repair
+  session had put in 29 midpoint buffers on 17 nets (the fourth pass: 17 buffers on the same
+  number of nets), with 1 to 12 loads each, when this record was written; its repair, global
+  route and detailed route had not finished, and the session's end stops them.
 * The final views, the GDS, ``signoff run`` and the own checks did not run in this pass. Every
   sign-off figure in the README is still the fourth pass's.
 * Hold at FF has 0.9 ps of margin in the fourth pass, and the clock moves are not mended.
