@@ -5,7 +5,11 @@ The build folder was empty on this machine. A clean clone of commit bdf9617 ran
 ``make build/backend/route_vias.spef THREADS=8`` from an empty ``build/``, that is synthesis,
 placement, scan, the clock tree, routing and the routed extraction. Before its first post-route
 round began, the clone was pulled to commit 16d94fa, and ``make backend views THREADS=8`` went on
-from there. The machine is a 2.0 GHz Xeon with 15 cores; the stages ran one at a time.
+from there. The machine is a 2.0 GHz Xeon with 15 cores; the stages ran one at a time. That
+session ended in the second post-route round. In the next session the same clone, with the first
+round's database and stamp kept, was pulled to commit 950b961 (its flow scripts are those of
+a2753b8; the later commits change records only) and ran ``make signoff THREADS=8``: the second
+round from its start, the final stage, the GDS, the views, ``signoff run`` and the own checks.
 
 Stages up to the routed extraction
 ----------------------------------
@@ -90,14 +94,76 @@ changes the first round's stamp. The first round's database was kept: its stamp 
 same folder does not route it again. A build from an empty folder runs both rounds with the
 committed scripts.
 
-Not run, or not finished
+Second round
+------------
+
+The round ran at 14 threads on the first round's database and extraction with the committed
+scripts. Its repair, in the order of the script:
+
+* 3 clock drivers resized by their loads (two lane read-clock drivers BUFx16f to BUFx24, one
+  BUFx8 to BUFx12), none by its own output, no port-register clock buffer;
+* 29 midpoint buffers on 17 nets, 1 to 12 slow loads each (the largest scan-enable net,
+  ``net13449``, 37 loads, 10 of them slow, took one BUFx6f for those 10);
+* repair_design: 20 transition buffers in 20 nets, 2 cells resized; setup: pins swapped on 2
+  cells for 2 endpoints; hold: 71 buffers for 61 endpoints at the 15 ps margin;
+* 41,261 cells locked during legalization, 225 nets lost their wires, every signal net had
+  guides.
+
+Detailed route of every net from its guides: 15,983, 2,811, 2,010, 73, 7, 7, then 0 violations
+in 1 h 46 min at 14 threads (22 h 31 min of processor time, 31.0 GB at its peak).
+
+Its extraction (``route_eco2_timing.txt``): setup +25.3 ps at SS (TNS 0), +282.7 ps at FF; hold
++22.0 ps at SS and +4.1 ps at FF (TNS 0); 2 signal pins over 160 ps at SS, both 186 ps; worst
+clock pin 62.1 ps. The fourth pass's second round read +24.6 ps, +0.9 ps at FF and 119 pins
+over at this point.
+
+Sign-off run
+------------
+
+``make signoff`` then wrote the final views and GDS, ran ``signoff run signoff/digne_lpm.toml -j
+14 --record`` (51 minutes) and the own checks, on the flow of commit a2753b8 and the RTL of
+9559f2c. It ended::
+
+   SIGNOFF OPEN digne_lpm (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* No check fails. routing, lvs, parasitics, drc and slack pass; no pending row is stale.
+* Setup +25.3 ps at SS in both modes (``g_lane[3].u_lane.read_q[112]`` to
+  ``u_request.g_slot[3].slot_q[5]``); hold +4.2 ps at FF, +10.0 ps at TT, +22.0 ps at SS in both
+  modes (``g_lane[11].u_lane.read_q[41]`` to ``g_lane[12].u_lane.read_q[43]/SI``, a scan
+  path). The fourth pass had +0.9 ps of hold at FF.
+* Transition: 2 signal pins over 160 ps at SS (186.3 ps) and at TT (160.6 ps), none at FF
+  (worst 151.5 ps); the 114 scan-enable pins of the fourth pass are gone. Open under the
+  ``electrical`` row of ``signoff/pending`` (see below).
+* Clock transition at TT 42.9 ps against sign-off's 60 ps; port registers within the skew
+  window at every corner (core clock 33.4 ps at SS against 56.0 ps).
+* IR drop 0.48% on VDD and 0.46% on VSS, power 71.8 mW at TT (estimates: typical-only macro).
+* DRC, LVS's tracing, equivalence, gate-level simulation, crossings, mutants (the four
+  survivors of before) and coverage pass.
+
+Own checks (same run of ``make signoff``): clock transition passes (worst 62.1 ps at SS, 46.0 ps
+at FF); the core-clock spread is 135.0 ps at SS (82.0 ps at FF) against the own 112 ps; 9 of the
+12 macro clock pins are 30.8 to 56.7 ps ahead of the mean flop arrival at SS against the own
++-30 ps (8 in the fourth pass; the nearest miss, ``g_bank[3].g_column[0]``, at -31.7 ps); Vt mix (SLVT
+5.5%), the gated share (94.9%), the four-state check, the scan shift simulation and the
+floorplan checks pass, and each self-test fails on its bad input as it must.
+
+The two pins over 160 ps
 ------------------------
 
-* The second round began with the committed scripts on the first round's extraction. Its repair
-  session had put in 29 midpoint buffers on 17 nets (the fourth pass: 17 buffers on the same
-  number of nets), with 1 to 12 loads each, when this record was written; its repair, global
-  route and detailed route had not finished, and the session's end stops them.
-* The final views, the GDS, ``signoff run`` and the own checks did not run in this pass. Every
-  sign-off figure in the README is still the fourth pass's.
-* Hold at FF has 0.9 ps of margin in the fourth pass, and the clock moves are not mended.
-* The own clock-skew and macro-offset targets are missed as in the fourth pass.
+Both are the loads of ``net11941``: ``_50411_/A2`` and ``place11940/A``, side by side at
+(143, 145) um, 53 um from their driver, the BUFx3 ``place11941`` at (196, 140) um, with 25.6 fF
+of wire. The path is a macro read (``g_bank[3].g_column[0]`` ``rd_out[28]``) through four
+placement buffers, with 407 ps of setup slack. The pins read 192.5 ps before the second round
+and 187.1 ps before the first (the net had 26.2, 26.7 and 25.6 fF after routing and each round).
+Neither round mended them:
+
+* The midpoint rule takes only loads whose driver's own transition is under 60% of theirs; the
+  BUFx3's output is at 122.1 ps, 66% of 186 ps, so the net did not count as resistive.
+* The pins are in each round's own transition report written before its repair, and
+  repair_design left the net as it was. Why it did is not known; the log does not name the nets
+  that it repaired. (The repair estimates the nets that it changes without wire, the open item
+  of the wire-load estimate.)
+
+The fix is a last ECO on the routed database (a larger driver or a buffer beside the two loads),
+which needs a detailed route of a few nets with every other wire kept; see the next section.
+

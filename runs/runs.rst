@@ -256,5 +256,25 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 0
      - 
      - backend_fifth_pass.rst
+   * - repair after routing, fifth pass, second round (midpoint buffers in clusters)
+     - a2753b8
+     - route_eco2
+     - +25.3 ps
+     - 0
+     - +22.0 ps SS, +4.1 ps FF
+     - 0
+     - 0
+     - 
+     - backend_fifth_pass.rst
+   * - sign-off run, fifth pass
+     - a2753b8
+     - signoff, SIGNOFF OPEN (electrical open, 2 pins)
+     - +25.3 ps
+     - 0
+     - +4.2 ps FF
+     - 
+     - passed
+     - 5,385.8 um2
+     - backend_fifth_pass.rst
 
 Empty cells are figures that the stage does not produce.

@@ -6,9 +6,9 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 ## Status
 
-The design is not signed off. Its last full sign-off run (fourth pass, flow of commit d5b3d55, runs/backend_fourth_pass.rst) ends SIGNOFF FAIL with 23 checks passing: setup is met at SS (+24.6 ps) and hold at FF (+0.9 ps) in both modes, the three open nets of the third pass are gone, and DRC, LVS's tracing, IR drop, power, equivalence, gate-level simulation, crossings, port skew and clock transition pass. routing, lvs, parasitics and slack failed only because their pending rows from the third pass now match nothing; those rows are removed. What misses: 119 signal pins over 160 ps at SS (worst 200.2 ps), 114 of them scan-enable pins behind the second post-route round's midpoint buffers (`electrical`, open). `signoff/pending` as now written has not been through another run. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
+The design is not signed off. Its last full sign-off run (fifth pass, flow of commit a2753b8, runs/backend_fifth_pass.rst) ends SIGNOFF OPEN with 27 checks passing and none failing: setup is met at SS (+25.3 ps) and hold at FF (+4.2 ps) in both modes, and DRC, LVS's tracing, routing, parasitics, IR drop, power, equivalence, gate-level simulation, crossings, port skew and clock transition pass. What stays open: 2 signal pins over 160 ps at SS (186.3 ps) and TT (160.6 ps), the two loads of one 53 um net from a BUFx3 (`electrical`, open in `signoff/pending`); the fourth pass's 114 scan-enable pins over the limit are gone with the second round's clustered midpoint buffers. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
 
-A fifth pass (runs/backend_fifth_pass.rst) built the design again from an empty folder: synthesis, placement, scan, the clock tree, routing and the routed extraction repeat the third pass figure for figure. Its first post-route round, at 14 threads, repeats the fourth pass's first round (setup +7.2 ps at SS, hold -5.5 ps at FF before the second round). Its second round, whose midpoint buffers now take clusters of at most 12 loads on a BUFx6f (commits c375ee6 and a2753b8), the views, the GDS and the sign-off run did not run within the session, so the fix of the transition misses is not yet measured, and every sign-off figure below is still the fourth pass's.
+The fifth pass built the design from an empty folder with the committed files, across two sessions: synthesis, placement, scan, the clock tree, routing and the first post-route round in one (repeating the third and fourth passes figure for figure), and the second round, the GDS, the views, the sign-off run and the own checks in the next, in the same build folder with the first round's database kept.
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -18,33 +18,33 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 | at most 8.0 cycles per lookup at 20 reads or more | 7.04 cycles at 22.2 reads | sign-off run of the frozen design |
 | result within 3n + 4 cycles | 3n + 3 on isolated lookups | bench `+test=basic` |
 | about 48,000 cells, `LANES` 10 to 14 | 34,131 at `LANES` 14 after synthesis, 29% under the estimate without padding | `make synth`, runs/synthesis_trial.rst |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | +24.6 ps, both modes | sign-off run (fourth pass), `slack` |
-| hold at SS and FF, 5 ps uncertainty | +0.9 ps at FF, both modes | sign-off run (fourth pass), `slack` |
-| signal transition at most 160 ps | 119 pins over at SS, worst 200.2 ps (25 at TT, 34 at FF) | sign-off run (fourth pass), `electrical` (pending) |
-| clock nets at most 80 ps | 60.5 ps at SS, 45.8 ps at FF; sign-off's 60 ps at TT met | `make own-checks` (fourth pass), sign-off `clocks` |
-| port registers within sign-off's skew window | met at every corner | sign-off run (fourth pass), `clocks` |
-| IR drop at most 2% per rail, 3 mW per macro | 0.54% VDD, 0.56% VSS, supplies at the M7 pins (estimate: typical-only macro) | sign-off run, `ir` |
-| power on the workload | 71.8 mW at TT (estimate) | sign-off run (fourth pass), `power` |
-| DRC and LVS | DRC passed; LVS's tracing of metal to the cell pins finds no open net (it failed only on its stale pending row) | sign-off run (fourth pass), `drc`, `lvs` |
-| SLVT at most 25% of instances | 5.5% of 41,374 logic instances | `make own-checks` (fourth pass) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | +25.3 ps, both modes | sign-off run (fifth pass), `slack` |
+| hold at SS and FF, 5 ps uncertainty | +4.2 ps at FF, +22.0 ps at SS, both modes | sign-off run (fifth pass), `slack` |
+| signal transition at most 160 ps | 2 pins over at SS, 186.3 ps (2 at TT, 160.6 ps; none at FF) | sign-off run (fifth pass), `electrical` (pending) |
+| clock nets at most 80 ps | 62.1 ps at SS, 46.0 ps at FF; sign-off's 60 ps at TT met (42.9 ps) | `make own-checks` (fifth pass), sign-off `clocks` |
+| port registers within sign-off's skew window | met at every corner (core clock 33.4 ps at SS against 56.0 ps) | sign-off run (fifth pass), `clocks` |
+| IR drop at most 2% per rail, 3 mW per macro | 0.48% VDD, 0.46% VSS, supplies at the M7 pins (estimate: typical-only macro) | sign-off run (fifth pass), `ir` |
+| power on the workload | 71.8 mW at TT (estimate) | sign-off run (fifth pass), `power` |
+| DRC and LVS | both passed; LVS traces the metal to the cell pins (the kit has no LVS deck) | sign-off run (fifth pass), `drc`, `lvs` |
+| SLVT at most 25% of instances | 5.5% of 41,386 logic instances | `make own-checks` (fifth pass) |
 | clock-gated share (plan: at least 80%) | 94.9% of 4,718 flops | `make own-checks` |
 | no control output unknown after reset | none, on the RTL and the final netlist (Icarus, four-state) | `make own-checks` |
-| 12 scan chains within 10%, shift through every chain | 393 to 394 flops, shift simulation passes on the final netlist | `make scan`, `make own-checks` |
+| 12 scan chains within 10%, shift through every chain | 393 to 394 flops, shift simulation passes on the final netlist | `make scan`, `make own-checks` (fifth pass) |
 | outline 52% utilization, 1.25:1, pins and orientation | 328.27 x 262.71 um core, 52.0%, 1.250, 198 north pins in order | `make own-checks` (floorplan on the final database) |
-| mutants 26 of 30 caught, 14 of 20 in control | passed (survivors listed below) | sign-off run, `mutants` |
+| mutants 26 of 30 caught, 14 of 20 in control | passed (survivors listed below) | sign-off run (fifth pass), `mutants` |
 | coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | sign-off run, `coverage`, also in CI |
 
-Figures in the table marked fourth pass come from `make signoff THREADS=8` in the clean clone of the third pass, pulled to commit d5b3d55: synthesis, placement, scan, the clock tree, routing and the routed extraction were kept from the third pass (their inputs' content did not change), and both post-route rounds, the views, the GDS, the sign-off run and the own checks ran again. Its sign-off figures are in `runs/signoff.csv`. Commits 7f77ac7 to bdf9617 change comments, records and `signoff/pending` only; commits c375ee6 to a2753b8 change the second round's midpoint buffers and the thread counts of the post-route rounds and the sign-off run, and the fourth pass's figures come from before them. The clock tree and routing ran the flow of commit 1580282 (runs/backend_third_pass.rst). The other rows come from the second pass (the frozen RTL 9559f2c built by the stages of commit d2a25dc, sign-off at commit e2a2f30). The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+Figures in the table marked fifth pass come from the fifth pass (runs/backend_fifth_pass.rst): a clean clone built from an empty folder with the flow of commit a2753b8 and the frozen RTL of 9559f2c, `make build/backend/route_vias.spef THREADS=8`, then `make backend views THREADS=8` through the first post-route round, then `make signoff THREADS=8` at commit 950b961 for the second round, the views, the GDS, `signoff run -j 14` and the own checks. The post-route rounds ran at `ECO_THREADS=14`. Its sign-off figures are in `runs/signoff.csv`. Commits after a2753b8 change records and `signoff/pending` only. The other rows come from the second pass (the frozen RTL 9559f2c built by the stages of commit d2a25dc, sign-off at commit e2a2f30). The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests (the clock checks' self-test again sees clock skew fail on the fabric clock, and the floorplan check's routed-layer test is seen to fail on a pin, a strap and a wire on M8), and the RTL freeze.
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests (the clock checks' self-test again sees clock skew fail on the fabric clock, and the floorplan check's routed-layer test is seen to fail on a pin, a strap and a wire on M8), the RTL freeze, and a full sign-off run in both modes on the routed, streamed design with every miss in `signoff/pending` (fifth pass).
 
-Open (the rows of `signoff/pending`, from the fourth pass's run):
+Open (the rows of `signoff/pending`, from the fifth pass's run):
 
-- transition: 119 signal pins over 160 ps at SS, 114 of them scan-enable pins behind the second post-route round's midpoint buffers, which the round's repair times without wire; the round now splits such loads into clusters of at most 12 on a BUFx6f (fifth pass), not yet routed or signed off;
-- hold at FF is met by 0.9 ps only: the post-route repair times hold on the clock wires of the stage before, and its full detailed route moves clock arrivals by up to 25 ps (runs/backend_fourth_pass.rst); a margin wide enough to cover the moves (25 ps) would take about 3,300 endpoints at FF instead of 262 (fifth pass), and a hold ECO that keeps the clock wires (`flow/hold_eco.tcl`, not part of the build) did not route clean in its one trial;
-- the own clock checks: a core-clock spread of 134.9 ps against the own target of 112 ps, and 8 of 12 macro clock pins more than 30 ps ahead of the mean flop arrival;
-- `signoff/pending` as now written has not been through a second sign-off run;
-- `make signoff` from a clean checkout: the fifth pass built from an empty folder through the first post-route round; the second round, the views, the GDS, the sign-off run and the own checks did not run within the session;
+- transition: 2 signal pins over 160 ps at SS (186.3 ps) and TT (160.6 ps), the two loads of `net11941`, 53 um of wire from a BUFx3 whose own transition (122 ps) is over the midpoint rule's 60%, and which the rounds' repair_design left as it was. A Vt swap of the driver (same footprint, no wire changed) brings them to 175 ps only, in a scratch session; a larger driver or a buffer beside the loads needs new wires, and the detailed router of this flow routes every net again in its first pass even on an unchanged routed database (fifth pass), so the ECO on the routed database is the next step;
+- hold at FF is met by 4.2 ps (0.9 ps in the fourth pass): the post-route repair times hold on the clock wires of the stage before, and its full detailed route moves clock arrivals by up to 25 ps (runs/backend_fourth_pass.rst); a margin wide enough to cover the moves (25 ps) would take about 3,300 endpoints at FF instead of 262 (fifth pass), and a hold ECO that keeps the clock wires (`flow/hold_eco.tcl`, not part of the build) did not route clean in its one trial;
+- the own clock checks: a core-clock spread of 135.0 ps against the own target of 112 ps, and 9 of 12 macro clock pins more than 30 ps ahead of the mean flop arrival;
+- `make signoff` from a clean checkout ran through in the fifth pass across two sessions in one build folder; the first round's stamp was written again after a change to the second round's part of its script (runs/backend_fifth_pass.rst), so no single uninterrupted run from an empty folder has been made;
+- the repair's wire-load estimate for the nets that it changes;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
 
