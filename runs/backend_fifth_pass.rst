@@ -164,6 +164,59 @@ Neither round mended them:
   that it repaired. (The repair estimates the nets that it changes without wire, the open item
   of the wire-load estimate.)
 
-The fix is a last ECO on the routed database (a larger driver or a buffer beside the two loads),
-which needs a detailed route of a few nets with every other wire kept; see the next section.
+A scratch session on the final database and extraction swapped the driver for the SLVT BUFx3
+(the same footprint and pins, no wire changed): its output went to 105.5 ps and the loads to
+175.2 and 174.9 ps, still over. The wire alone accounts for about 140 ps, so it has to be split:
+a last ECO on the routed database, which needs a detailed route of a few nets with every other
+wire kept; see the next section.
 
+Detailed route on kept wires
+----------------------------
+
+Every attempt to route a few changed nets with the other wires kept has stood at several hundred
+violations: about 1,000 in the third pass's first round, 700 at 70% of its first pass in the
+fourth pass's hold ECO trial. A scratch session put the cause apart, on the second round's
+routed database (``route_eco2.odb``, 0 violations when the router wrote it, DRC passed at
+sign-off), with nothing changed: fillers off, then ``detailed_route -droute_end_iter 1`` at 14
+threads.
+
+* The router kept every wire (533,704 um before and after), took 27 minutes for its first pass
+  and 25 for its second, as it goes over the whole die, and reported 752 violations after each,
+  all metal spacing: 257 on M1, 494 on M2, 1 on M3. 721 of them name a clock net, 606 a rail
+  (VDD or VSS), the rest a signal net or a clock gate's pins, at the points where the clock
+  wires drop to the cell pins. For example::
+
+     violation type: Metal Spacing
+        srcs: net:VDD net:clknet_0_u_regs.hit_clk
+        bbox = (17.0950, 199.5390) - (17.1320, 199.5660) on Layer M2
+
+* The 271 clock nets carry the clock tree's non-default rules (``CTS_NDR_*``, 133 rules), which
+  ask for wider spaces. The router drew those wires with the rule and reported nothing; read
+  back, they are checked against the rule's spaces where they meet the pins and rails, and the
+  router does not mend them. Sign-off holds such nets to the LEF's spacing (its routing check
+  notes so). The trial below, with the rules taken off, started from 16 violations, not 752.
+
+The last ECO stage on the routed database, ``flow/final_eco.tcl`` (the fourth pass's
+``flow/hold_eco.tcl``, renamed, not part of the build), therefore takes the non-default rules
+off every net before its detailed route, and it now also mends transition: each net with a load
+over 150 ps at SS gets one BUFx6f halfway between its driver and its slow loads, whatever the
+driver's own transition (up to 12 loads; a net with more is left and reported).
+
+Trial of the last ECO stage. A scratch session ran ``flow/final_eco.tcl`` at 14 threads on the
+second round's database and extraction of this pass (``ECO_FROM=route_eco2``), writing to a
+scratch folder; the build does not call it:
+
+* transition: ``net11941`` (2 slow loads, 186.3 ps) and ``net12011`` (2 loads, 154.2 ps) took a
+  BUFx6f each; ``net13470`` with 21 loads between 150 and 160 ps was left, as the stage takes at
+  most 12;
+* hold: no endpoint under the 3 ps target (worst +4.1 ps at FF), no buffer;
+* 4 nets lost their wires, every signal net had guides, non-default rules taken off 271 nets;
+* detailed route: 16 violations after the first pass (M6 shorts 7, M2 shorts 3, M3 short 1, M2
+  end-of-line 1, M2 end-of-line keep-out 3, V5 cut spacing 1), then 0 after the second;
+  24 min 42 s, 31.2 GB at its peak; 35 minutes for the whole stage;
+* its extraction: setup +25.3 ps at SS, hold +21.9 ps at SS and +4.1 ps at FF, no pin over
+  160 ps at SS (the stage report's transition list is empty), worst clock pin 62.1 ps.
+
+Not run: the final stage, the views, the GDS, ``signoff run`` and the own checks on that
+database. The stage is not yet part of the build, so every figure of this pass's sign-off above
+is from the database without it.

@@ -32,7 +32,7 @@ Why hold still missed after a 15 ps margin. The worst endpoint, ``g_lane[12].u_l
 A hold ECO on the routed database, tried
 ----------------------------------------
 
-``flow/hold_eco.tcl`` (not part of the build) reads a routed, extracted database with the constraints after the extraction, puts a BUFx2 in front of every endpoint under +3 ps of hold at either corner that keeps 40 ps of setup, legalizes only the new buffers, takes the wires off their nets only, and routes them with every other wire kept. On the first round's database it found 8 endpoints (lane 12's read registers, -5.5 to +1.8 ps) and put in 8 buffers; one pass was enough on its own timing, and every net had guides. Its detailed route on top of the kept wires went from 0 violations at 10% of the first pass to 364 at 20% and 700 at 70%, after 30 minutes, as the third pass's routes on kept wires also did not come clean.
+``flow/hold_eco.tcl`` (not part of the build; ``flow/final_eco.tcl`` since the fifth pass) reads a routed, extracted database with the constraints after the extraction, puts a BUFx2 in front of every endpoint under +3 ps of hold at either corner that keeps 40 ps of setup, legalizes only the new buffers, takes the wires off their nets only, and routes them with every other wire kept. On the first round's database it found 8 endpoints (lane 12's read registers, -5.5 to +1.8 ps) and put in 8 buffers; one pass was enough on its own timing, and every net had guides. Its detailed route on top of the kept wires went from 0 violations at 10% of the first pass to 364 at 20% and 700 at 70%, after 30 minutes, as the third pass's routes on kept wires also did not come clean.
 
 That trial ran at 4 threads beside the second round's detailed route at 8. Together they passed the machine's 47 GB (26 GB for the trial, 29 GB for the round), and the kernel killed the round's router at 80% of its first pass (``Out of memory: Killed process ... openroad.bin``). The trial was stopped and the second round started again alone, 70 minutes later than planned. Only one detailed route runs at a time from here on.
 

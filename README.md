@@ -40,8 +40,8 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open (the rows of `signoff/pending`, from the fifth pass's run):
 
-- transition: 2 signal pins over 160 ps at SS (186.3 ps) and TT (160.6 ps), the two loads of `net11941`, 53 um of wire from a BUFx3 whose own transition (122 ps) is over the midpoint rule's 60%, and which the rounds' repair_design left as it was. A Vt swap of the driver (same footprint, no wire changed) brings them to 175 ps only, in a scratch session; a larger driver or a buffer beside the loads needs new wires, and the detailed router of this flow routes every net again in its first pass even on an unchanged routed database (fifth pass), so the ECO on the routed database is the next step;
-- hold at FF is met by 4.2 ps (0.9 ps in the fourth pass): the post-route repair times hold on the clock wires of the stage before, and its full detailed route moves clock arrivals by up to 25 ps (runs/backend_fourth_pass.rst); a margin wide enough to cover the moves (25 ps) would take about 3,300 endpoints at FF instead of 262 (fifth pass), and a hold ECO that keeps the clock wires (`flow/hold_eco.tcl`, not part of the build) did not route clean in its one trial;
+- transition: 2 signal pins over 160 ps at SS (186.3 ps) and TT (160.6 ps), the two loads of `net11941`, 53 um of wire from a BUFx3 whose own transition (122 ps) is over the midpoint rule's 60%, and which the rounds' repair_design left as it was. The last ECO stage on the routed database, `flow/final_eco.tcl` (not yet part of the build), splits such wires with a BUFx6f and routes only the changed nets with every other wire kept; in a scratch trial on the fifth pass's database it routed clean (16 violations, then 0, in 25 minutes) with no pin over 160 ps in its own extraction, setup and hold as before. Its sign-off run has not been made. The earlier ECO routes had stood at hundreds of violations because the router reads the kept clock wires against the clock tree's non-default rules; the stage takes those rules off first (runs/backend_fifth_pass.rst);
+- hold at FF is met by 4.2 ps (0.9 ps in the fourth pass): the post-route repair times hold on the clock wires of the stage before, and its full detailed route moves clock arrivals by up to 25 ps (runs/backend_fourth_pass.rst); a margin wide enough to cover the moves (25 ps) would take about 3,300 endpoints at FF instead of 262 (fifth pass), and the same ECO stage, which keeps the clock wires, buffers endpoints under 3 ps of hold (none in the fifth pass);
 - the own clock checks: a core-clock spread of 135.0 ps against the own target of 112 ps, and 9 of 12 macro clock pins more than 30 ps ahead of the mean flop arrival;
 - `make signoff` from a clean checkout ran through in the fifth pass across two sessions in one build folder; the first round's stamp was written again after a change to the second round's part of its script (runs/backend_fifth_pass.rst), so no single uninterrupted run from an empty folder has been made;
 - the repair's wire-load estimate for the nets that it changes;
