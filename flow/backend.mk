@@ -6,11 +6,11 @@ BACKEND = build/backend
 BACKEND_SETTINGS = flow/corners.tcl flow/read_constraints.tcl \
   flow/stage_report.tcl flow/checks.tcl $(CONSTRAINTS) $(SETTINGS)
 
-.PHONY: scan cts route route-eco route-eco2 finish gds layout-image scan-sim scan-sim-selftest backend
+.PHONY: scan cts route route-eco final-eco finish gds layout-image scan-sim scan-sim-selftest backend
 
-# The post-route rounds run alone, each detailed route near 28 GB, so they take ECO_THREADS (14 of
-# the machine's 15 cores) where the stages before them run beside other work with THREADS. Each
-# count is fixed, so that a run repeats exactly.
+# The stages with a detailed route (route, route_eco, final_eco) run alone, the main route near
+# 30 GB, so they take ECO_THREADS (14 of the machine's 15 cores) where the other stages take
+# THREADS. Each count is fixed, so that a run repeats exactly.
 ECO_THREADS ?= 14
 
 # $(1) is the script, $(2) extra environment, $(3) the log's name if not the script's, $(4) the
@@ -35,7 +35,7 @@ $(BACKEND)/cts.odb: $(BACKEND)/scan.odb $(BACKEND)/cts.sha256
 $(BACKEND)/route.sha256: FORCE
 	$(call stamp,$(BACKEND)/cts.odb flow/route.tcl $(BACKEND_SETTINGS))
 $(BACKEND)/route.odb: $(BACKEND)/cts.odb $(BACKEND)/route.sha256
-	$(call backend_stage,route)
+	$(call backend_stage,route,,,$(ECO_THREADS))
 
 # The routed database extracted with via resistance, as sign-off extracts it.
 $(BACKEND)/route_vias.sha256: FORCE
@@ -43,33 +43,26 @@ $(BACKEND)/route_vias.sha256: FORCE
 $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 	$(call backend_stage,route_spef)
 
-# Post-route repair, two rounds. Each round repairs on the extracted database of the stage before
-# (the first on the routed database, the second on the first round's), since the repair estimates
-# the wires that it changes and the extraction then finds misses that the estimate did not. A round
-# is two sessions: route_eco.tcl repairs and routes globally, route_eco_route.tcl routes in detail.
-# The second round also buffers resistive wires first (route_eco_wires.tcl).
-ECO_SETTINGS = flow/route_eco.tcl flow/route_eco_route.tcl flow/guides.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
-
-# $(1) is the round, $(2) the stage's name.
-define eco_round
-	$(call backend_stage,route_eco,ECO_ROUND=$(1),$(2),$(ECO_THREADS))
-	$(call backend_stage,route_eco_route,ECO_ROUND=$(1),$(2)_route,$(ECO_THREADS))
-endef
+# Post-route repair: one round on the routed database and its extraction, then a last ECO for
+# what that round's own extraction shows. Each repairs, legalizes only its new and changed cells,
+# and routes in detail only the nets that those touch, with every other wire kept.
+ECO_SETTINGS = flow/eco_route.tcl flow/route_eco_wires.tcl flow/guides.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
 
 $(BACKEND)/route_eco.sha256: FORCE
-	$(call stamp,$(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(ECO_SETTINGS))
+	$(call stamp,$(BACKEND)/route.odb $(BACKEND)/route_vias.spef flow/route_eco.tcl $(ECO_SETTINGS))
 $(BACKEND)/route_eco.odb: $(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(BACKEND)/route_eco.sha256
-	$(call eco_round,1,route_eco)
+	$(call backend_stage,route_eco,,,$(ECO_THREADS))
 $(BACKEND)/route_eco.spef: $(BACKEND)/route_eco.odb
 
-$(BACKEND)/route_eco2.sha256: FORCE
-	$(call stamp,$(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef flow/route_eco_wires.tcl $(ECO_SETTINGS))
-$(BACKEND)/route_eco2.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(BACKEND)/route_eco2.sha256
-	$(call eco_round,2,route_eco2)
+$(BACKEND)/final_eco.sha256: FORCE
+	$(call stamp,$(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef flow/final_eco.tcl $(ECO_SETTINGS))
+$(BACKEND)/final_eco.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(BACKEND)/final_eco.sha256
+	$(call backend_stage,final_eco,ECO_FROM=route_eco ECO_TO=final_eco,,$(ECO_THREADS))
+$(BACKEND)/final_eco.spef: $(BACKEND)/final_eco.odb
 
 $(BACKEND)/finish.sha256: FORCE
-	$(call stamp,$(BACKEND)/route_eco2.odb flow/finish.tcl flow/extract.tcl $(SETTINGS))
-$(BACKEND)/final.odb: $(BACKEND)/route_eco2.odb $(BACKEND)/finish.sha256
+	$(call stamp,$(BACKEND)/final_eco.odb flow/finish.tcl flow/extract.tcl $(SETTINGS))
+$(BACKEND)/final.odb: $(BACKEND)/final_eco.odb $(BACKEND)/finish.sha256
 	$(call backend_stage,finish)
 $(BACKEND)/final.def $(BACKEND)/final.v $(BACKEND)/final.spef: $(BACKEND)/final.odb
 
@@ -77,7 +70,7 @@ scan: $(BACKEND)/scan.odb
 cts: $(BACKEND)/cts.odb
 route: $(BACKEND)/route.odb
 route-eco: $(BACKEND)/route_eco.odb
-route-eco2: $(BACKEND)/route_eco2.odb
+final-eco: $(BACKEND)/final_eco.odb
 finish: $(BACKEND)/final.odb
 
 # GDS

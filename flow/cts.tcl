@@ -144,6 +144,7 @@ proc nearest_leaf {leaves x y} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set branches {}
+set macro_pins {}
 set deep_gate_limit 64
 foreach clock {core_clk fabric_clk} {
   set root [[$block findBTerm $clock] getNet]
@@ -197,7 +198,7 @@ foreach clock {core_clk fabric_clk} {
     set pin [[$block findInst $name] findITerm clk]
     lassign [lrange [$pin getAvgXY] 1 2] x y
     $pin connect [nearest_leaf $leaves $x $y]
-    lappend branches [list "[regsub -all {\\?\[|\\?\]|\.} $name _]_clock" {} [list $pin] $target]
+    dict lappend macro_pins $clock $pin
   }
 }
 
@@ -249,6 +250,21 @@ proc grow_branches {branches} {
 }
 
 grow_branches $branches
+
+# MACRO CLOCKS
+# The macros take the mean flop arrival once the branches are grown, since sign-off times the
+# macro paths against the flops as a whole. Balanced to the median of the wide gates' flops, 9 of
+# the 12 macros ended 31 to 57 ps ahead of the mean after routing (fifth pass).
+estimate_parasitics -placement
+set means [mean_flop_arrivals]
+set macro_branches {}
+dict for {clock pins} $macro_pins {
+  foreach pin $pins {
+    set name [[$pin getInst] getName]
+    lappend macro_branches [list "[regsub -all {\\?\[|\\?\]|\.} $name _]_clock" {} [list $pin] [dict get $means $clock]]
+  }
+}
+grow_branches $macro_branches
 
 # PORT REGISTERS
 # The registers on port paths must stay within 56 ps (5% of the core period) of the mean clock

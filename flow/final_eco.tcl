@@ -1,20 +1,13 @@
-# NOT PART OF THE BUILD YET. No make target calls this stage. Its first trial (fourth pass, as
-# flow/hold_eco.tcl, hold only) put 8 buffers in, and its detailed route on top of the kept wires
-# stood at 700 violations at 70% of the first pass after 30 minutes, when it was stopped. The
-# cause was found in the fifth pass (runs/backend_fifth_pass.rst): the router reads kept clock
-# wires against their non-default rule, see DETAILED ROUTE below.
 source [file join [file dirname [info script]] settings.tcl]
 
 # LAST ECO ON THE ROUTED DATABASE: TRANSITION AND HOLD
-# The post-route rounds route every net again, the clock nets too, and that moves clock arrivals:
-# in the fourth pass the wire from clkbuf_leaf_20_core_clk to lane 12's lookup gate went from
-# 29.7 fF to 19.2 fF when the first round routed it again, and the launch clock of
-# g_lane[12].u_lane.key_q[57] arrived 24.8 ps earlier at FF than the repair had timed it. So the
-# last misses are mended here, on the second round's routed and extracted database, with every
-# clock wire and every untouched net kept as it is: a midpoint buffer for each net with a load
-# over the transition target, a buffer in front of each endpoint under the hold target at either
-# corner, and only the nets of the new buffers routed. Reads ${eco_from}.odb and .spef, writes
-# ${eco_to}.odb and .spef.
+# The post-route round (route_eco.tcl) repairs on the extraction of the main route and times the
+# nets that it changes without wire, so its own extraction can show a few new misses. They are
+# mended here, on that round's routed and extracted database, with every clock wire and every
+# untouched net kept as it is: midpoint buffers for each net with a load over the transition
+# target, a buffer in front of each endpoint under the hold target at either corner, and only the
+# nets of the new buffers routed. With nothing to mend, no net is routed. Reads ${eco_from}.odb and
+# .spef, writes ${eco_to}.odb and .spef.
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 read_db $::env(FLOW_BUILD)/$eco_from.odb
@@ -43,53 +36,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 # TRANSITION
-# A load over 150 ps at SS (10 ps under the limit, for the difference between this extraction
-# and sign-off's) gets a buffer halfway between its net's driver and the centre of the net's slow
-# loads, whatever the driver's own transition. In the fifth pass the two loads of net11941 read
-# 186 ps at the end of 53 um of wire from a BUFx3 whose own output was at 122 ps, and a faster Vt
-# of the same BUFx3 (no wire changed) gave 175 ps; the wire alone accounts for about 140 ps, so
-# the wire is split, as in the second round (route_eco_wires.tcl). A net with more than 12 slow
-# loads is left and reported, as one BUFx6f is sized for at most 12.
-set slew_target 150.0
-set slew_master BUFx6f_ASAP7_75t_R
-set slew_loads_max 12
-set slow {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
-  if {[get_property $pin is_clock]} continue
-  if {[get_property $pin slew_max] <= $slew_target} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  dict lappend slow [get_full_name $net] $pin
-}
-set dbu [$block getDbUnitsPerMicron]
-set slew_buffers 0
-set slew_left {}
-dict for {net_name pins} $slow {
-  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==output"]
-  if {[llength $driver] != 1 || [llength $pins] > $slew_loads_max} {
-    lappend slew_left $net_name
-    puts "$net_name: [llength $pins] slow loads, left"
-    continue
-  }
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
-  set xs 0.0
-  set ys 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-  }
-  set x [expr {($x0 + $xs / [llength $pins]) / 2.0 / $dbu}]
-  set y [expr {($y0 + $ys / [llength $pins]) / 2.0 / $dbu}]
-  set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-  set label "slew_eco_$slew_buffers"
-  insert_buffer -buffer_cell $slew_master -load_pins $pins -location [list $x $y] \
-    -buffer_name $label -net_name ${label}_net
-  puts [format "%s: %d slow loads up to %.1f ps, buffer %s at (%.1f, %.1f)" $net_name \
-    [llength $pins] $worst $label $x $y]
-  incr slew_buffers
-}
-puts "$slew_buffers transition buffers, [llength $slew_left] nets left"
+# The same midpoint buffers in clusters as in the post-route round (route_eco_wires.tcl): loads
+# over 150 ps at SS, at most 12 loads within 40 um to a BUFx6f.
+set midpoint_prefix slew_eco
+source [file join [file dirname [info script]] route_eco_wires.tcl]
+set slew_buffers $midpoint_buffers
 
 # HOLD
 set inserted 0
@@ -165,29 +116,12 @@ source [file join [file dirname [info script]] guides.tcl]
 check_guides $block
 
 # DETAILED ROUTE
-# The clock tree's non-default rules come off every net first. With them, the router reads the
-# kept clock wires against the rules' wider spacing where they drop to the cell pins, beside the
-# M1 and M2 rails: a detailed route of the unchanged second-round database (fifth pass) reported
-# 752 metal-spacing violations on M1 and M2 at its first pass, 721 of them on clock nets, which
-# it had not reported when it drew those wires and did not clear in its second pass. Sign-off
-# holds these nets to the LEF's spacing, as does the router without the rules; the kept clock
-# wires keep the widths and spaces that they were drawn with.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr cleared
-  }
+if {[dict size $touched]} {
+  source [file join [file dirname [info script]] eco_route.tcl]
+  route_changed_nets $block $::env(FLOW_BUILD)/${eco_to}_drc.rpt
+} else {
+  puts "nothing to mend: no net is routed"
 }
-puts "non-default rules taken off $cleared nets"
-detailed_route -output_drc $::env(FLOW_BUILD)/${eco_to}_drc.rpt -droute_end_iter 40 -verbose 1
-set report [open $::env(FLOW_BUILD)/${eco_to}_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-if {$violations > 0} {
-  error "detailed route ended with $violations violations ($::env(FLOW_BUILD)/${eco_to}_drc.rpt)"
-}
-puts "detailed route: 0 violations"
 
 # FILLERS AND SUPPLIES
 filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]

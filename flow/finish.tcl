@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $::env(FLOW_BUILD)/route_eco2.odb
+read_db $::env(FLOW_BUILD)/final_eco.odb
 source [file join [file dirname [info script]] libraries.tcl]
 
 # FINAL VIEWS

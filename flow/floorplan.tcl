@@ -48,9 +48,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+set core_sites [expr {$core_width / $site_width}]
+set core_rows [expr {$core_height / $row_height}]
+if {abs($core_sites - round($core_sites)) > 1e-6 || abs($core_rows - round($core_rows)) > 1e-6} {
+  error [format "core of %.3f x %.3f um is not a whole number of sites and rows" $core_width $core_height]
+}
 
 set pair_width [expr {2 * $macro_width + $channel_width}]
 set column_width [expr {$core_width - 6 * $pair_width}]
@@ -87,6 +89,22 @@ foreach entry $macros {
   odb::dbBox_create $inst \
     [expr {round($macro_halo_x * $dbu)}] [expr {round($macro_halo_y * $dbu)}] \
     [expr {round($macro_halo_x * $dbu)}] [expr {round($macro_halo_y * $dbu)}]
+}
+
+# PIN CHANNELS
+# Each channel between a pair's macros carries the pair's 184 pin wires on M3 and M4. At a
+# density of 0.60 the placer ran lane cells down two channels to the macro bottoms, after the
+# read-data pins (runs/placement_lanes14.rst). A soft blockage over each channel, from the core's
+# south edge to the macros' top, keeps global placement out of it, while the legalizer may still
+# put repair and hold buffers for the macro pins on its rows.
+foreach entry $macros {
+  lassign $entry index inst
+  if {$index % 2} continue
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {[$box xMax] + round($macro_halo_x * $dbu)}] [$box yMin] \
+    [expr {[$box xMax] + round(($channel_width - $macro_halo_x) * $dbu)}] [$box yMax]]
+  $blockage setSoft
 }
 
 # SUMMARY

@@ -16,19 +16,34 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_BUILD)/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# Transitions and hold are repaired here, setup is not. Setup repair inside the incremental
-# global route stopped with GRT-0229 (edge usage 65535) after 500 passes. The hold margin is
-# 15 ps because the first routed database lost up to 48 ps of hold against these estimates.
-# What remains is repaired after detailed routing.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin 15 -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/congestion_repair.rpt
+# The global-route estimate is the one that follows the routed extraction. On the fifth pass's
+# routed database (route.odb against its extraction route_vias.spef, runs/correlation.rst) it read
+# setup -65.9 ps at SS against the extraction's -56.2 ps, hold at FF +7.5 ps against +3.1 ps, and
+# 237 signal pins over 160 ps at SS against 453; the placement estimate read -30.1 ps, -5.1 ps and
+# no pin over 160 ps. Layer resistance and capacitance scaled by 1.15 gave -113.0 ps and 734 pins,
+# so the kit's figures stay and the repair keeps margins instead: 20% of the transition limit,
+# 10 ps of setup and 15 ps of hold, of which the global-route estimate reads 4.4 ps too much.
+#
+# Setup is repaired here too, which the fifth pass did not do (setup fell from +9.6 ps after the
+# clock tree to -56.2 ps at the routed extraction). Setup repair inside an incremental global
+# route stopped with GRT-0229 (edge usage 65535) after 500 passes, so each of two passes repairs
+# on the estimate of a full global route, legalizes, and routes globally again, which takes about
+# three minutes; the second pass sees the first pass's new nets on their own global routes.
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -global_routing
+  puts "repair pass $pass"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  repair_design -slew_margin 20
+  repair_timing -setup -setup_margin 10 -verbose -repair_tns 100
+  repair_timing -hold -hold_margin 15 -verbose
+  detailed_placement
+  global_route -congestion_iterations 30 -congestion_report_file $::env(FLOW_BUILD)/congestion_repair_$pass.rpt
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -digits 1
 
 # ANTENNAS
 repair_antennas

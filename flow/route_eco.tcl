@@ -1,14 +1,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# Two rounds, each on the extracted database of the stage before: the first reads the routed
-# database, the second the first round's. Each round repairs what the round before left on its
-# extracted parasitics, since the repair's own estimate of the new wires misses some of them.
-set eco_round $::env(ECO_ROUND)
-set eco_from [dict get {1 route 2 route_eco} $eco_round]
-set eco_to [dict get {1 route_eco 2 route_eco2} $eco_round]
-set eco_spef [dict get {1 route_vias 2 route_eco} $eco_round]
-# This script repairs, places and routes globally, and writes ${eco_to}_global.odb;
-# route_eco_route.tcl then routes in detail, in a session of its own.
+# POST-ROUTE REPAIR ON KEPT WIRES
+# One round on the routed database and its extraction (route.odb, route_vias.spef), written as
+# route_eco.odb and route_eco.spef. The round repairs on the extracted parasitics, legalizes only
+# the new and changed cells, and routes in detail only the nets that they touch, with every other
+# wire kept, the clock tree's too. The fifth pass had two rounds that took every wire off and
+# routed the whole design again (1 h 39 min and 1 h 46 min at 14 threads), and that full route
+# moved clock arrivals by up to 25 ps after the hold repair; a route on kept wires moves neither.
+set eco_from route
+set eco_to route_eco
+set eco_spef route_vias
 read_db $::env(FLOW_BUILD)/$eco_from.odb
 source [file join [file dirname [info script]] corners.tcl]
 source $platform_dir/setRC.tcl
@@ -126,23 +127,16 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 # RESISTIVE WIRES
-# The second round first buffers the nets whose loads lose their transition along the wire. It
-# does so inside the incremental global route, where the repair's own edits are made: in the
-# third pass it ran before global_route -start_incremental, and three of its 15 new nets got no
-# guides and stayed open after the detailed route.
-if {$eco_round == 2} {
-  source [file join [file dirname [info script]] route_eco_wires.tcl]
-}
+# The nets whose loads lose their transition along the wire are buffered first, on the extracted
+# parasitics. This is done inside the incremental global route, where the repair's own edits are
+# made: in the third pass it ran before global_route -start_incremental, and three of its 15 new
+# nets got no guides and stayed open after the detailed route.
+source [file join [file dirname [info script]] route_eco_wires.tcl]
 
-# The hold margin covers what the detailed route, which routes every net again, the clock nets
-# too, moves: in the third pass g_lane[12].u_lane.read_q[13]/SI read +13.2 ps at FF on the first
-# round's extraction and -4.9 ps at sign-off after the second round, with the margin at 8 ps. In
-# the fourth pass, with 15 ps, the first round's worst endpoint went from +16.1 ps to -5.5 ps, its
-# launch clock 24.8 ps earlier once clknet_leaf_20_core_clk was routed again, and the second
-# round's ended at +0.9 ps. A margin that covers the largest such move costs too many buffers: on
-# the routed database at FF, 262 endpoints lie under 15 ps, 821 under 18, 1,497 under 20 and 3,324
-# under 25 (fifth pass), while after the first round only a few endpoints missed. The margin stays
-# at 15 ps in both rounds; the moves themselves are what needs mending.
+# The hold margin covers the repair's estimate of the wires that it changes. It no longer has to
+# cover clock moves: with two rounds that routed every net again, the clock nets too, the fourth
+# pass's first round saw its worst endpoint go from +16.1 ps to -5.5 ps at FF, its launch clock
+# 24.8 ps earlier once clknet_leaf_20_core_clk was routed again. Here the clock wires are kept.
 set hold_margin 15
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose -repair_tns 100
@@ -192,3 +186,27 @@ source [file join [file dirname [info script]] guides.tcl]
 check_guides $block
 
 write_db $::env(FLOW_BUILD)/${eco_to}_global.odb
+
+# DETAILED ROUTE ON KEPT WIRES
+source [file join [file dirname [info script]] eco_route.tcl]
+route_changed_nets $block $::env(FLOW_BUILD)/${eco_to}_drc.rpt
+
+# FILLERS AND SUPPLIES
+filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
+check_placement -verbose
+global_connect
+source [file join [file dirname [info script]] checks.tcl]
+check_supplies
+write_db $::env(FLOW_BUILD)/$eco_to.odb
+
+# REPORTS
+source [file join [file dirname [info script]] extract.tcl]
+extract_with_vias $::env(FLOW_BUILD)/$eco_to.spef
+read_spef -corner ss $::env(FLOW_BUILD)/$eco_to.spef
+read_spef -corner ff $::env(FLOW_BUILD)/$eco_to.spef
+# The constraints follow the extraction, as in sign-off, so that the ports' reference register
+# is chosen on the extracted clock nets.
+source [file join [file dirname [info script]] read_constraints.tcl]
+set_propagated_clock [all_clocks]
+set report_name $eco_to
+source [file join [file dirname [info script]] stage_report.tcl]

@@ -1,7 +1,11 @@
 # RESISTIVE WIRES
-# Sourced by route_eco.tcl in the second post-route round, on the first round's extraction, with
-# $block set. A load pin over 150 ps at SS whose driver's own output is under 60% of that loses its
-# transition along the wire, which a larger driver does not mend. The repair that follows sees its
+# Sourced by route_eco.tcl and final_eco.tcl on an extracted routed database, with $block set. A
+# load pin over 150 ps at SS (10 ps under the limit, for the difference between this extraction
+# and sign-off's) gets a buffer, whatever its driver's own transition. Until the fifth pass only
+# loads whose driver's own output was under 60% of theirs counted, as resistive wires, and the two
+# loads of net11941 read 186 ps at sign-off at the end of 53 um of wire from a BUFx3 whose own
+# output was at 122 ps (66%); a faster Vt of the same BUFx3, no wire changed, gave 175 ps, so the
+# wire needs splitting there too, and a larger driver does not mend it. The repair that follows sees its
 # new nets without wire and took such nets for mended: in the third pass wire14928/A read 333.6 ps
 # before the first round and 302.9 ps after it, at the end of 56 um of wire from a BUFx6f.
 #
@@ -18,6 +22,9 @@
 set midpoint_master BUFx6f_ASAP7_75t_R
 set cluster_loads 12
 set cluster_span 40.0
+if {![info exists midpoint_prefix]} {
+  set midpoint_prefix midpoint
+}
 
 # Returns the pin's location in um.
 proc pin_location {pin dbu} {
@@ -54,7 +61,6 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
   if {$net eq ""} continue
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} continue
-  if {[get_property $driver slew_max] >= 0.6 * $slew} continue
   dict lappend slow_loads [get_full_name $net] [list $pin $slew]
 }
 set dbu [$block getDbUnitsPerMicron]
@@ -77,7 +83,7 @@ dict for {net_name slow} $slow_loads {
     set x [expr {($x0 + $xs / [llength $cluster]) / 2.0}]
     set y [expr {($y0 + $ys / [llength $cluster]) / 2.0}]
     set worst [tcl::mathfunc::max {*}[lmap load $cluster {lindex $load 3}]]
-    set label "midpoint_$midpoint_buffers"
+    set label "${midpoint_prefix}_$midpoint_buffers"
     insert_buffer -buffer_cell $midpoint_master -load_pins $cluster_pins -location [list $x $y] \
       -buffer_name $label -net_name ${label}_net
     puts [format "%s: %d of %d slow loads up to %.1f ps, buffer %s at (%.1f, %.1f)" $net_name \
