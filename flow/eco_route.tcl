@@ -20,7 +20,29 @@ proc route_changed_nets {block drc_report} {
     }
   }
   puts "non-default rules taken off $cleared nets"
-  detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
+  # DRT-1231 (a pin without an access point) can stop the route on a pin of a kept net (sixth pass:
+  # g_lane[5].u_lane.key_q[32]/SE, 2 minutes in). The nets of that pin's cell lose their wires and
+  # the route starts again, three times at most.
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1} message]} break
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set inst_name [regsub {/[^/]+$} $pin_name {}]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "DRT-1231 on $pin_name: the nets of [$inst getName] are routed again"
+  }
   # The route must end clean: the report lists every violation that is left.
   set report [open $drc_report]
   set violations [regexp -all -line {^violation type:} [read $report]]

@@ -153,6 +153,17 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 puts "[llength $locked] cells locked during legalization"
+# New and changed cells keep a site clear on each side, so that they take no pin access from
+# their locked neighbours.
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend moving [$inst getName]
+  }
+}
+if {[llength $moving]} {
+  set_placement_padding -instances [lmap name $moving {sta::find_instance $name}] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
