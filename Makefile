@@ -13,7 +13,8 @@ SIGNOFF      ?= signoff
 
 BUILD      = build/flow
 RTL        = $(sort $(wildcard rtl/*.v))
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+# A0 constraints only: the ECO revision's own files are no input of the base stages.
+CONSTRAINTS = constraints/digne_lpm_common.sdc constraints/digne_lpm_func.sdc constraints/digne_lpm_shift.sdc
 SETTINGS   = flow/settings.tcl flow/libraries.tcl
 
 # The platform sets its own list, so the whole list is given on the command line.
