@@ -219,17 +219,19 @@ Both clocks enter on the west edge, and each tree's root buffer sits beside its 
 
 * Every smaller gate gets a buffer chain in front of its clock pin until its flops reach the target.
 * Ungated flops on a top-tree leaf get a buffer chain to the same target.
-* The macros' clock pins are taken off before the tree is built, because the tree builder would give them a tree of their own that arrives well ahead of the flops, and are put on the nearest top-tree leaf afterwards with a buffer chain to the same target. Their offset against the flops is therefore close to zero, and macro input hold (50 ps) is checked at FF by sign-off's hold check.
-* Sign-off counts the port budgets from the mean clock arrival of all registers, and registers on port paths must lie within 56 ps (5% of the core period) of that mean. Each one more than 20 ps ahead of it gets a buffer chain of its own. After routing, each post-route repair round gives a port register more than 40 ps ahead of the extracted mean up to four buffers on its own clock pin.
+* The macros' clock pins are taken off before the tree is built, because the tree builder would give them a tree of their own that arrives well ahead of the flops, and are put on the nearest top-tree leaf afterwards with a buffer chain to the mean flop arrival, once the other chains are grown. Their offset against the flops is therefore close to zero, and macro input hold (50 ps) is checked at FF by sign-off's hold check.
+* Sign-off counts the port budgets from the mean clock arrival of all registers, and registers on port paths must lie within 56 ps (5% of the core period) of that mean. Each one more than 20 ps ahead of it gets a buffer chain of its own. After routing, the post-route repair round gives a port register more than 40 ps ahead of the extracted mean up to four buffers on its own clock pin.
 * Clock wires longer than 60 um are buffered, before and after the chains, so that every clock pin stays under 80 ps at SS.
-* The driver of any clock net with a pin over 60 ps at SS takes the next size up, before and after the chains; after routing, each post-route repair round does the same for pins over 66 ps on the extracted parasitics, which keeps TT under its 60 ps limit.
+* The driver of any clock net with a pin over 60 ps at SS takes the next size up, before and after the chains; after routing, the post-route repair round does the same for pins over 66 ps on the extracted parasitics, which keeps TT under its 60 ps limit.
 
 Each chain grows one BUFx4 at a time, placed at its sinks' centre, until it is within 10 ps of its target at SS with placement parasitics.
 
 Routing and repair
 ------------------
 
-Signals route on M1 to M7 after the tree and hold repair. Every extraction sets the kit's via resistances on the cut layers first (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7), as sign-off does before its own, and reads the same slack as sign-off. Two post-route repair rounds follow, each on the extraction of the round before: clock drivers and port-register clocks as above, then transitions with a 10% margin, setup at SS with 15 ps of margin and hold at SS and FF with 8 ps. Only the nets whose cells are new, resized or moved lose their wires and are routed again.
+Signals route on M1 to M7 after the tree and hold repair. Before the detailed route, transitions, setup and hold are repaired in two passes on the global-route estimate, which is the one that follows the routed extraction, with margins of 20% of the transition limit, 10 ps of setup and 15 ps of hold (runs/correlation.rst). Every extraction sets the kit's via resistances on the cut layers first (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7), as sign-off does before its own, and reads the same slack as sign-off.
+
+One post-route repair round follows on the routed extraction: clock drivers and port-register clocks as above, midpoint buffers for loads over 150 ps at SS in clusters of at most 12 loads within 40 um, then transitions with a 10% margin, setup at SS with 15 ps of margin and hold at SS and FF with 15 ps. A last ECO buffers what that round's own extraction still shows. Both lock the cells they leave unchanged while legalizing, take wires off only the nets whose cells are new, resized or moved, and route those nets in detail with every other wire kept, the clock tree's non-default rules taken off so that the router does not read the kept clock wires against them.
 
 The macro model
 ---------------

@@ -277,4 +277,45 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 5,385.8 um2
      - backend_fifth_pass.rst
 
+   * - wire estimates against the routed extraction (fifth pass's route.odb)
+     - a2753b8
+     - scratch session, no database written
+     - -65.9 ps global route, -30.1 ps placement, -56.2 ps extracted
+     - 
+     - +7.5 / -5.1 / +3.1 ps FF
+     - 
+     - 
+     - 
+     - correlation.rst
+   * - placement trial, density 0.40 with channel blockages
+     - 0771db5 (working tree)
+     - placement with repair
+     - +4.0 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 
+     - backend_sixth_pass.rst
+   * - detailed route from an empty folder, sixth pass
+     - 0771db5
+     - route, extracted
+     - +49.8 ps
+     - 0
+     - +21.9 ps SS, +3.7 ps FF
+     - 0
+     - 0
+     - 
+     - backend_sixth_pass.rst
+   * - repair after routing, sixth pass, first two attempts
+     - 0771db5, 6d8bc5f
+     - route_eco, stopped in the detailed route (DRT-1231)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - backend_sixth_pass.rst
+
 Empty cells are figures that the stage does not produce.

@@ -6,11 +6,11 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 ## Status
 
-The design is not signed off. Its last full sign-off run (fifth pass, flow of commit a2753b8, runs/backend_fifth_pass.rst) ends SIGNOFF OPEN with 27 checks passing and none failing: setup is met at SS (+25.3 ps) and hold at FF (+4.2 ps) in both modes, and DRC, LVS's tracing, routing, parasitics, IR drop, power, equivalence, gate-level simulation, crossings, port skew and clock transition pass. What stays open: 2 signal pins over 160 ps at SS (186.3 ps) and TT (160.6 ps), the two loads of one 53 um net from a BUFx3 (`electrical`, open in `signoff/pending`); the fourth pass's 114 scan-enable pins over the limit are gone with the second round's clustered midpoint buffers. The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
+The design is not signed off. Its last full sign-off run (fifth pass, flow of commit a2753b8, runs/backend_fifth_pass.rst) ends SIGNOFF OPEN with 27 checks passing and none failing: setup is met at SS (+25.3 ps) and hold at FF (+4.2 ps) in both modes, and DRC, LVS's tracing, routing, parasitics, IR drop, power, equivalence, gate-level simulation, crossings, port skew and clock transition pass. What stays open from that run: 2 signal pins over 160 ps at SS (186.3 ps), the two loads of one 53 um net from a BUFx3 (`electrical`, open in `signoff/pending`). The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
 
-The fifth pass built the design from an empty folder with the committed files, across two sessions: synthesis, placement, scan, the clock tree, routing and the first post-route round in one (repeating the third and fourth passes figure for figure), and the second round, the GDS, the views, the sign-off run and the own checks in the next, in the same build folder with the first round's database kept.
+The flow has changed since (sixth pass, runs/backend_sixth_pass.rst, from commit 0771db5 on): the outline is fixed at the freeze's figures, the pin channels carry soft placement blockages, setup is repaired at global route on the estimate that follows the routed extraction (runs/correlation.rst), and one post-route round and a last ECO route only the nets they change, with every other wire kept, in place of two rounds that routed every net again. Its main route took 1 h 42 min in all (detailed route 1 h 7 min at 14 threads, against 2 h 39 min at 8 threads in the fifth pass), and its routed extraction reads +49.8 ps of setup at SS and +3.7 ps of hold at FF before any post-route repair. Its post-route round stopped twice on a pin without access (DRT-1231); the third attempt, with commit daab285's retry, was running when these figures were written, so the sixth pass has no sign-off run yet.
 
-The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2), which the floorplan now takes as fixed figures. A later RTL change needs a reason from a report, a review or a failing test.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -38,12 +38,13 @@ Figures in the table marked fifth pass come from the fifth pass (runs/backend_fi
 
 Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode, the whole flow to GDS with scan, clock tree, routing and post-route repair, the hand-off views, the project's own post-layout checks with their self-tests (the clock checks' self-test again sees clock skew fail on the fabric clock, and the floorplan check's routed-layer test is seen to fail on a pin, a strap and a wire on M8), the RTL freeze, and a full sign-off run in both modes on the routed, streamed design with every miss in `signoff/pending` (fifth pass).
 
-Open (the rows of `signoff/pending`, from the fifth pass's run):
+Open (the rows of `signoff/pending` come from the fifth pass's run):
 
-- transition: 2 signal pins over 160 ps at SS (186.3 ps) and TT (160.6 ps), the two loads of `net11941`, 53 um of wire from a BUFx3 whose own transition (122 ps) is over the midpoint rule's 60%, and which the rounds' repair_design left as it was. The last ECO stage on the routed database, `flow/final_eco.tcl` (not yet part of the build), splits such wires with a BUFx6f and routes only the changed nets with every other wire kept; in a scratch trial on the fifth pass's database it routed clean (16 violations, then 0, in 25 minutes) with no pin over 160 ps in its own extraction, setup and hold as before. Its sign-off run has not been made. The earlier ECO routes had stood at hundreds of violations because the router reads the kept clock wires against the clock tree's non-default rules; the stage takes those rules off first (runs/backend_fifth_pass.rst);
-- hold at FF is met by 4.2 ps (0.9 ps in the fourth pass): the post-route repair times hold on the clock wires of the stage before, and its full detailed route moves clock arrivals by up to 25 ps (runs/backend_fourth_pass.rst); a margin wide enough to cover the moves (25 ps) would take about 3,300 endpoints at FF instead of 262 (fifth pass), and the same ECO stage, which keeps the clock wires, buffers endpoints under 3 ps of hold (none in the fifth pass);
-- the own clock checks: a core-clock spread of 135.0 ps against the own target of 112 ps, and 9 of 12 macro clock pins more than 30 ps ahead of the mean flop arrival;
-- `make signoff` from a clean checkout ran through in the fifth pass across two sessions in one build folder; the first round's stamp was written again after a change to the second round's part of its script (runs/backend_fifth_pass.rst), so no single uninterrupted run from an empty folder has been made;
+- transition: 2 signal pins over 160 ps at SS in the fifth pass. The post-route round now buffers every load over 150 ps in clusters of at most 12, whatever its driver (runs/backend_sixth_pass.rst), which takes in the fifth pass's 53 um net and the 21-load net that the last ECO's trial left; not yet measured at sign-off;
+- hold at FF was met by 4.2 ps in the fifth pass, after full reroutes that moved clock arrivals by up to 25 ps. The sixth pass keeps every clock wire after its main route, so its post-route repair at a 15 ps margin is no longer undone by the route; not yet measured at sign-off;
+- the own clock checks: a core-clock spread of 135.0 ps against the own target of 112 ps, and 9 of 12 macro clock pins more than 30 ps ahead of the mean flop arrival (fifth pass). The macro chains now grow to the mean flop arrival; the spread between gated and free branches has not been worked on;
+- no single uninterrupted `make signoff` from an empty folder has been made: the fifth pass ran across two sessions, and the sixth pass's post-route round was started three times (runs/backend_sixth_pass.rst);
+- the ECO revision B0 and release 1.0: the ECO script, its sign-off configuration, its own checks and the hand-off views for both revisions are being written and have not run on a routed base database of the current flow;
 - the repair's wire-load estimate for the nets that it changes;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
 - the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
@@ -61,15 +62,15 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 | `make model` | the reference model's own tests |
 | `make bench` | signoff's lock, design, bench, mutant and coverage checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving a database under `build/flow` |
-| `make scan`, `make cts`, `make route`, `make route-eco`, `make finish`, `make gds` | the back-end stages under `build/backend` |
-| `make route-eco2` | both post-route repair rounds; the second works on the first round's extracted database and gives the final views (part of `make backend`) |
+| `make scan`, `make cts`, `make route`, `make finish`, `make gds` | the back-end stages under `build/backend` |
+| `make route-eco`, `make final-eco` | the post-route repair round and the last ECO on the routed database; each routes only the nets it changes, with every other wire kept (part of `make backend`) |
 | `make backend` | the back end to GDS, the layout picture and the scan shift simulation with its self-test |
 | `make views` | the hand-off views under `build/views`: GDS, abstract LEF, SS and FF Liberty, netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks (four-state X check, Vt mix, clock-gated share, clock transition and skew, macro clock offset, scan shift, floorplan on the final database) and their self-tests; a miss is open while its key stands in `signoff/pending` |
 | `make trial` | synthesis at `LANES` 10, 12 and 14 |
 | `make bitcount` | bits between top-level instances |
 
-The stages run at `THREADS=8` (the default), the two post-route rounds at `ECO_THREADS=14` and the sign-off run at `SIGNOFF_JOBS=14`, since those run alone; pass the same counts to repeat a recorded run exactly. The fourth pass ran its post-route rounds and its sign-off run at 8. `build/` is a scratch folder. A stage is redone when the content of its inputs changes.
+The stages run at `THREADS=8` (the default), the three stages with a detailed route (route, route-eco, final-eco) at `ECO_THREADS=14` and the sign-off run at `SIGNOFF_JOBS=14`, since those run alone; pass the same counts to repeat a recorded run exactly. Up to the fifth pass the main route ran at 8 threads. `build/` is a scratch folder. A stage is redone when the content of its inputs changes.
 
 ## Layout of the repository
 
