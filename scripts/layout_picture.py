@@ -23,12 +23,10 @@ pin_labels = {
 
 # Sizes in um of the drawing, which keeps the database's coordinates in nm.
 pin_length = 3.0
-label_height = 4.5
-macro_label_height = 6.0
-legend_height = 4.5
-left_margin = 48.0
-margin = 14.0
-legend_rows = 3
+label_height = 5.0
+macro_label_height = 8.0
+legend_height = 5.0
+legend_gap = 14.0
 legend_columns = 3
 
 layout = pya.Layout()
@@ -61,7 +59,7 @@ generator = pya.TextGenerator.default_generator()
 
 def text(string, x, y, height, align="center"):
     """Draws the string with its box centred on y and placed on x by align."""
-    region = generator.text(string, layout.dbu, height / generator.dheight(), False, height * 0.02)
+    region = generator.text(string, layout.dbu, height / generator.dheight())
     box = region.bbox()
     if align == "center":
         dx = nm(x) - box.center().x
@@ -133,7 +131,7 @@ for (group, edge), shapes in pins.items():
 swatch = legend_height * 1.2
 column_width = die.width() * layout.dbu / legend_columns
 row_pitch = legend_height * 2.2
-legend_top = die.bottom * layout.dbu - margin - row_pitch / 2
+legend_top = die.bottom * layout.dbu - legend_gap - row_pitch / 2
 entries = [(label, unit_layers[unit]) for unit, (label, _) in units.items()]
 entries.append(("SRAM macro", macro_layer))
 for number, (label, index) in enumerate(entries):
@@ -160,13 +158,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
 
-world = top.dbbox()
-world = pya.DBox(
-    die.left * layout.dbu - left_margin,
-    world.bottom - 3.0,
-    die.right * layout.dbu + 6.0,
-    die.top * layout.dbu + margin,
-)
+world = top.dbbox().enlarged(3.0, 3.0)
 width = 800
 height = round(width * world.height() / world.width())
 view.save_image_with_options(png, width, height, 0, 2, 0, world, False)

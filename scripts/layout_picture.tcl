@@ -26,8 +26,8 @@ proc named_unit {name} {
   return ""
 }
 
-# Cells that the flow added take generated names (_12345_, hold12, place34, wire56) and
-# belong to the unit whose cells they drive.
+# Synthesis and repair give their cells generated names (_12345_, hold12, place34, wire56).
+# These cells are placed in a unit by their connections below. Fillers and taps are left out.
 set generated {^(_\d+_|(hold|place|wire|input|output|load_slew|max_length)\d+|midpoint_\d+)$}
 
 set unit {}
