@@ -20,39 +20,7 @@ proc route_changed_nets {block drc_report} {
     }
   }
   puts "non-default rules taken off $cleared nets"
-  # DRT-1231 (a pin without an access point) can stop the route on a pin of a net that lost its
-  # wires (sixth pass: g_lane[5].u_lane.key_q[32]/SE, 2 minutes in). The other nets of that pin's
-  # cell lose their wires too and the route starts again, its clock net as well once the same pin
-  # stops it twice. The router's output is caught to find the pin, since the error names only the
-  # message code.
-  set blocked {}
-  for {set attempt 0} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1} message]
-    set output [utl::redirectStringEnd]
-    puts -nonewline $output
-    if {!$failed} break
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-      error $message
-    }
-    set inst_name [regsub {/[^/]+$} $pin_name {}]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error $message
-    }
-    set with_clock [expr {$pin_name in $blocked}]
-    lappend blocked $pin_name
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      if {[$net getSigType] eq "CLOCK" && !$with_clock} continue
-      odb::dbWire_destroy [$net getWire]
-      puts "DRT-1231 on $pin_name: [$net getName] is routed again"
-    }
-  }
+  detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
   # The route must end clean: the report lists every violation that is left.
   set report [open $drc_report]
   set violations [regexp -all -line {^violation type:} [read $report]]

@@ -133,11 +133,12 @@ global_route -start_incremental
 # nets got no guides and stayed open after the detailed route.
 source [file join [file dirname [info script]] route_eco_wires.tcl]
 
-# The hold margin covers the repair's estimate of the wires that it changes. It no longer has to
-# cover clock moves: with two rounds that routed every net again, the clock nets too, the fourth
-# pass's first round saw its worst endpoint go from +16.1 ps to -5.5 ps at FF, its launch clock
-# 24.8 ps earlier once clknet_leaf_20_core_clk was routed again. Here the clock wires are kept.
-set hold_margin 15
+# The routed database already meets hold, and this round keeps every clock wire, so the margin
+# covers only the difference between this extraction and sign-off's. In the sixth pass a 15 ps
+# margin put 161 hold buffers on 153 endpoints that met hold, 351 nets lost their wires, and the
+# detailed route stopped on a pin without access (DRT-1231) on a kept net that its rip-up
+# reached.
+set hold_margin 3
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -verbose
