@@ -98,18 +98,28 @@ Its detailed route stopped twice, 2 minutes in, with::
    [ERROR DRT-1231] Pin g_lane\[5\].u_lane.key_q\[32\]$_DFF_P_/SE does not have access point
 
 The flop and every net on it kept their wires and places (read from ``route_eco_global.odb``), so
-the pin's access was lost to the kept wiring around it, not to a moved cell. The second attempt
-(commit 6d8bc5f) padded the moving cells by a site and retried on the error, but the retry did not
-run: the error that reaches Tcl holds only the message code. Commit daab285 catches the router's
-output to find the pin, takes the wires off the other nets of its cell, and routes again.
+the pin's access was lost to the kept wiring around it when the router's rip-up reached that net,
+not to a moved cell.
+
+* The second attempt (commit 6d8bc5f) padded the moving cells by a site and retried on the error,
+  but the retry did not run: the error that reaches Tcl holds only the message code.
+* The third attempt (commit daab285) caught the router's output to find the pin, took the wires off
+  the flop's other four nets and routed again in the same session. That route ran through, but its
+  first pass ended at 120 violations (88 shorts, 27 end-of-line keep-outs, 3 end-of-line spacings,
+  2 metal spacings, on M2 to M4, on the midpoint buffers' nets among others), and its 39 later
+  passes took no time and left all 120. The stage stopped on them after 25 minutes.
+* The fourth attempt (commit 53e72bc) lowers the round's hold margin from 15 ps to 3 ps and drops
+  the retry. The routed database already meets hold at FF by 3.7 ps, and the round keeps every
+  clock wire, so the 15 ps margin, which was set against the clock moves of full reroutes, only
+  added 161 buffers and 351 rerouted nets.
 
 Interruptions
 -------------
 
 This run is not the uninterrupted one that closes the base revision:
 
-* The post-route round was started three times, with the scripts of 0771db5, 6d8bc5f and daab285
-  (the stamp follows ``flow/eco_route.tcl``).
+* The post-route round was started four times, with the scripts of 0771db5, 6d8bc5f, daab285 and
+  53e72bc (its stamp follows ``flow/route_eco.tcl`` and ``flow/eco_route.tcl``).
 * Commit daab285 also carried two new ECO-revision SDCs, which the base stages' constraint list
   took in by wildcard, so ``make`` started global placement again. It was stopped within a minute
   (its database was kept, its log was overwritten), commit 236e49d names the base constraint

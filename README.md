@@ -2,13 +2,15 @@
 
 Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in ASAP7 at 893 MHz. It holds up to 8,192 routes with 64-bit keys as a path-compressed binary tree in four banks of three fakeram7_2048x39 macros, answers lookups with 14 search lanes, and takes insert, delete and find commands through an update engine that changes the tree under running lookups. An AHB-Lite port on a 400 MHz fabric clock gives status and counters. The specification is in `doc/plan.rst` (tree rules, pipeline, clocking, floorplan) and `doc/interface.rst` (ports, registers, pin order).
 
-![routed layout](runs/layout.png)
+![floorplan](runs/floorplan.png)
+
+The floorplan picture is drawn from the fifth pass's final database (`make floorplan-picture`): macros by bank (B) and column (C), standard cells coloured by unit (most cells lost their module names in flat synthesis and take the unit of the register they feed), pins on their edges. The routed layout of the same pass is in runs/layout.png.
 
 ## Status
 
 The design is not signed off. Its last full sign-off run (fifth pass, flow of commit a2753b8, runs/backend_fifth_pass.rst) ends SIGNOFF OPEN with 27 checks passing and none failing: setup is met at SS (+25.3 ps) and hold at FF (+4.2 ps) in both modes, and DRC, LVS's tracing, routing, parasitics, IR drop, power, equivalence, gate-level simulation, crossings, port skew and clock transition pass. What stays open from that run: 2 signal pins over 160 ps at SS (186.3 ps), the two loads of one 53 um net from a BUFx3 (`electrical`, open in `signoff/pending`). The flat block is timed flat by sign-off, so no separate flat-timing script is needed.
 
-The flow has changed since (sixth pass, runs/backend_sixth_pass.rst, from commit 0771db5 on): the outline is fixed at the freeze's figures, the pin channels carry soft placement blockages, setup is repaired at global route on the estimate that follows the routed extraction (runs/correlation.rst), and one post-route round and a last ECO route only the nets they change, with every other wire kept, in place of two rounds that routed every net again. Its main route took 1 h 42 min in all (detailed route 1 h 7 min at 14 threads, against 2 h 39 min at 8 threads in the fifth pass), and its routed extraction reads +49.8 ps of setup at SS and +3.7 ps of hold at FF before any post-route repair. Its post-route round stopped twice on a pin without access (DRT-1231); the third attempt, with commit daab285's retry, was running when these figures were written, so the sixth pass has no sign-off run yet.
+The flow has changed since (sixth pass, runs/backend_sixth_pass.rst, from commit 0771db5 on): the outline is fixed at the freeze's figures, the pin channels carry soft placement blockages, setup is repaired at global route on the estimate that follows the routed extraction (runs/correlation.rst), and one post-route round and a last ECO route only the nets they change, with every other wire kept, in place of two rounds that routed every net again. Its main route took 1 h 42 min in all (detailed route 1 h 7 min at 14 threads, against 2 h 39 min at 8 threads in the fifth pass), and its routed extraction reads +49.8 ps of setup at SS and +3.7 ps of hold at FF before any post-route repair. Its post-route round has not yet routed clean: four attempts stopped on the same pin without access (DRT-1231, `g_lane[5].u_lane.key_q[32]/SE`, a pin of a kept net that the router's rip-up reached), or, retried in the same session, stood at 120 violations. The sixth pass therefore has no sign-off run, and the figures in the table below still come from the fifth pass.
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2), which the floorplan now takes as fixed figures. A later RTL change needs a reason from a report, a review or a failing test.
 
