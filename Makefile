@@ -171,3 +171,4 @@ clean:
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/pictures.mk
