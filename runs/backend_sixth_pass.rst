@@ -113,6 +113,12 @@ not to a moved cell.
   clock wire, so the 15 ps margin, which was set against the clock moves of full reroutes, only
   added 161 buffers and 351 rerouted nets.
 
+* A scratch session then read the fourth attempt's global-route database
+  (``route_eco_global.odb``, 38 nets without wires), took the wires off the blocked flop's four
+  signal nets as well, and ran the same detailed route at 14 threads in a fresh session. It went
+  past the point where every attempt had stopped and ended its first pass at 232 violations; its
+  second pass was running at 207 when this record was written, so its end is not known.
+
 Interruptions
 -------------
 
