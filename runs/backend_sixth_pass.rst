@@ -116,8 +116,9 @@ not to a moved cell.
 * A scratch session then read the fourth attempt's global-route database
   (``route_eco_global.odb``, 38 nets without wires), took the wires off the blocked flop's four
   signal nets as well, and ran the same detailed route at 14 threads in a fresh session. It went
-  past the point where every attempt had stopped and ended its first pass at 232 violations; its
-  second pass was running at 207 when this record was written, so its end is not known.
+  past the point where every attempt had stopped and routed clean: 232, 4, 2, 2, then 0
+  violations in 27 min 55 s (26.9 GB at its peak). That database was neither filled, extracted nor
+  signed off; the flow does not yet make this second session by itself.
 
 Interruptions
 -------------
