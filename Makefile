@@ -171,4 +171,5 @@ clean:
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/eco.mk
 include flow/pictures.mk

@@ -46,18 +46,45 @@ $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 # Post-route repair: one round on the routed database and its extraction, then a last ECO for
 # what that round's own extraction shows. Each repairs, legalizes only its new and changed cells,
 # and routes in detail only the nets that those touch, with every other wire kept.
-ECO_SETTINGS = flow/eco_route.tcl flow/route_eco_wires.tcl flow/guides.tcl flow/clock_tree.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+ECO_SETTINGS = flow/route_eco_wires.tcl flow/guides.tcl flow/clock_tree.tcl $(BACKEND_SETTINGS)
+DETAIL_SETTINGS = flow/eco_detail.tcl flow/eco_route.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+
+# The detailed route of an ECO runs in a session of its own on the repair's global-route database
+# (flow/eco_detail.tcl). When the router stops on a pin without an access point (DRT-1231), the
+# recipe adds that pin to $(1)_blocked.txt and starts the session again; the script then takes the
+# wires off that pin's cell's signal nets too. Three stops end the stage with an error.
+# $(1) is the stage's name, $(2) extra environment.
+define eco_detail
+	cd $(dir $@) && rm -f $(1)_blocked.txt && for attempt in 1 2 3 4; do \
+	  if [ $$attempt = 4 ]; then echo "$(1): three detailed routes stopped on DRT-1231"; exit 1; fi; \
+	  FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_TO=$(1) $(2) \
+	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco_detail.tcl \
+	    > $(1)_detail_$$attempt.log 2>&1 && break; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(1)_detail_$$attempt.log); \
+	  if [ -z "$$pin" ]; then tail -20 $(1)_detail_$$attempt.log; exit 1; fi; \
+	  echo "$(1): detailed route $$attempt stopped on DRT-1231 at $$pin; routed again with its cell's nets"; \
+	  printf "%s\n" "$$pin" >> $(1)_blocked.txt; \
+	done; cp $(1)_detail_$$attempt.log $(1)_detail.log
+endef
 
 $(BACKEND)/route_eco.sha256: FORCE
 	$(call stamp,$(BACKEND)/route.odb $(BACKEND)/route_vias.spef flow/route_eco.tcl $(ECO_SETTINGS))
-$(BACKEND)/route_eco.odb: $(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(BACKEND)/route_eco.sha256
+$(BACKEND)/route_eco_global.odb: $(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(BACKEND)/route_eco.sha256
 	$(call backend_stage,route_eco,,,$(ECO_THREADS))
+$(BACKEND)/route_eco_detail.sha256: FORCE
+	$(call stamp,$(BACKEND)/route_eco_global.odb $(DETAIL_SETTINGS))
+$(BACKEND)/route_eco.odb: $(BACKEND)/route_eco_global.odb $(BACKEND)/route_eco_detail.sha256
+	$(call eco_detail,route_eco)
 $(BACKEND)/route_eco.spef: $(BACKEND)/route_eco.odb
 
 $(BACKEND)/final_eco.sha256: FORCE
 	$(call stamp,$(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef flow/final_eco.tcl $(ECO_SETTINGS))
-$(BACKEND)/final_eco.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(BACKEND)/final_eco.sha256
+$(BACKEND)/final_eco_global.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(BACKEND)/final_eco.sha256
 	$(call backend_stage,final_eco,ECO_FROM=route_eco ECO_TO=final_eco,,$(ECO_THREADS))
+$(BACKEND)/final_eco_detail.sha256: FORCE
+	$(call stamp,$(BACKEND)/final_eco_global.odb $(DETAIL_SETTINGS))
+$(BACKEND)/final_eco.odb: $(BACKEND)/final_eco_global.odb $(BACKEND)/final_eco_detail.sha256
+	$(call eco_detail,final_eco)
 $(BACKEND)/final_eco.spef: $(BACKEND)/final_eco.odb
 
 $(BACKEND)/finish.sha256: FORCE

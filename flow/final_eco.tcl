@@ -126,26 +126,8 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/congest
 source [file join [file dirname [info script]] guides.tcl]
 check_guides $block
 
-# DETAILED ROUTE
-if {[dict size $touched]} {
-  source [file join [file dirname [info script]] eco_route.tcl]
-  route_changed_nets $block $::env(FLOW_BUILD)/${eco_to}_drc.rpt
-} else {
-  puts "nothing to mend: no net is routed"
-}
+write_db $::env(FLOW_BUILD)/${eco_to}_global.odb
 
-# FILLERS AND SUPPLIES
-filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
-check_placement -verbose
-global_connect
-source [file join [file dirname [info script]] checks.tcl]
-check_supplies
-write_db $::env(FLOW_BUILD)/$eco_to.odb
-
-# REPORTS
-source [file join [file dirname [info script]] extract.tcl]
-extract_with_vias $::env(FLOW_BUILD)/$eco_to.spef
-read_spef -corner ss $::env(FLOW_BUILD)/$eco_to.spef
-read_spef -corner ff $::env(FLOW_BUILD)/$eco_to.spef
-set report_name $eco_to
-source [file join [file dirname [info script]] stage_report.tcl]
+# The detailed route, fill and extraction run in a session of their own (eco_detail.tcl), which the
+# make recipe starts again when the router stops on a pin without access. With nothing mended, no
+# net lacks wires there and nothing is routed.

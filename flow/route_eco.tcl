@@ -199,26 +199,5 @@ check_guides $block
 
 write_db $::env(FLOW_BUILD)/${eco_to}_global.odb
 
-# DETAILED ROUTE ON KEPT WIRES
-source [file join [file dirname [info script]] eco_route.tcl]
-route_changed_nets $block $::env(FLOW_BUILD)/${eco_to}_drc.rpt
-
-# FILLERS AND SUPPLIES
-filler_placement [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
-check_placement -verbose
-global_connect
-source [file join [file dirname [info script]] checks.tcl]
-check_supplies
-write_db $::env(FLOW_BUILD)/$eco_to.odb
-
-# REPORTS
-source [file join [file dirname [info script]] extract.tcl]
-extract_with_vias $::env(FLOW_BUILD)/$eco_to.spef
-read_spef -corner ss $::env(FLOW_BUILD)/$eco_to.spef
-read_spef -corner ff $::env(FLOW_BUILD)/$eco_to.spef
-# The constraints follow the extraction, as in sign-off, so that the ports' reference register
-# is chosen on the extracted clock nets.
-source [file join [file dirname [info script]] read_constraints.tcl]
-set_propagated_clock [all_clocks]
-set report_name $eco_to
-source [file join [file dirname [info script]] stage_report.tcl]
+# The detailed route, fill and extraction run in a session of their own (eco_detail.tcl), which the
+# make recipe starts again when the router stops on a pin without access.

@@ -20,6 +20,13 @@ CHECKS = [
     ("fpcheck-final", "build/checks/fpcheck_final.log", "floorplan"),
     ("fpcheck-selftest", None, None),
 ]
+
+# ECO REVISION
+# Run by make eco-signoff, on B0 against A0.
+ECO_CHECKS = [
+    ("eco-checks", "build/checks/eco_checks.log", None),
+    ("eco-checks-selftest", None, None),
+]
 KEYED_MISS = re.compile(r"^MISS ([a-z_]+) ")
 
 
@@ -52,11 +59,12 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--make", default="make")
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--eco", action="store_true", help="the ECO revision's checks")
     args = parser.parse_args()
 
     pending = pending_keys(args.pending) if Path(args.pending).exists() else set()
     failed = []
-    for target, log, default_key in CHECKS:
+    for target, log, default_key in ECO_CHECKS if args.eco else CHECKS:
         if args.only and target not in args.only:
             continue
         result = subprocess.run([args.make, "--no-print-directory", target])

@@ -1,0 +1,70 @@
+# ECO REVISION
+# B0 is A0's routed database with the hold and transition ECO. The ECO reads A0's database and
+# extraction and writes only into its own folder.
+ECO = build/eco
+ECO_INPUTS = $(BACKEND)/final.odb $(BACKEND)/final.spef
+ECO_SCRIPTS = flow/eco.tcl flow/guides.tcl flow/clock_tree.tcl \
+  flow/corners.tcl flow/read_constraints.tcl flow/stage_report.tcl flow/checks.tcl \
+  constraints/digne_lpm_eco_func.sdc constraints/digne_lpm_eco_shift.sdc $(CONSTRAINTS) $(SETTINGS)
+
+.PHONY: eco eco-checks eco-checks-selftest eco-signoff
+
+$(ECO)/eco.sha256: FORCE
+	$(call stamp,$(ECO_INPUTS) $(ECO_SCRIPTS))
+
+# The repair and its incremental global route, then the detailed route of the changed nets in a
+# session of its own (eco_detail in flow/backend.mk), alone like the base revision's, with
+# ECO_THREADS.
+$(ECO)/eco_global.odb: $(ECO_INPUTS) $(ECO)/eco.sha256
+	cd $(ECO) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_ODB=$(CURDIR)/$(BACKEND)/final.odb ECO_SPEF=$(CURDIR)/$(BACKEND)/final.spef \
+	  $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco.tcl > eco.log 2>&1 \
+	  || { tail -20 eco.log; exit 1; }
+$(ECO)/eco_detail.sha256: FORCE
+	$(call stamp,$(ECO)/eco_global.odb constraints/digne_lpm_eco_func.sdc $(DETAIL_SETTINGS))
+$(ECO)/eco.odb: $(ECO)/eco_global.odb $(ECO)/eco_detail.sha256
+	$(call eco_detail,eco,ECO_VIEWS=1 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc)
+$(ECO)/eco.def $(ECO)/eco.v $(ECO)/eco.spef: $(ECO)/eco.odb
+
+# GDS
+# Streamed as A0's is, with the technology file written for this folder.
+$(ECO)/klayout.lyt: $(ECO)/eco.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(BACKEND_LEFS) --reference-dir $(ECO)
+
+$(ECO)/eco.gds: $(ECO)/eco.def $(ECO)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram7_2048x39' $(KLAYOUT) -zz -rd design_name=digne_lpm \
+	  -rd in_def=$(ECO)/eco.def -rd in_files="$(BACKEND_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
+
+# TOUCHED CELLS
+ECO_COMPARE = ECO_ODB=$(ECO)/eco.odb ECO_BASE_ODB=$(BACKEND)/final.odb \
+  $(OPENROAD) -threads $(THREADS) -no_init -exit
+
+runs/eco_touched.txt: $(ECO)/eco.odb $(BACKEND)/final.odb scripts/eco_touched.tcl
+	ECO_TOUCHED_LIST=$@ $(ECO_COMPARE) scripts/eco_touched.tcl > $(ECO)/touched.log 2>&1 \
+	  || { tail -20 $(ECO)/touched.log; exit 1; }
+
+eco: $(ECO)/eco.odb $(ECO)/eco.spef $(ECO)/eco.v $(ECO)/eco.def $(ECO)/eco.gds runs/eco_touched.txt
+
+# OWN CHECKS
+eco-checks: $(ECO)/eco.odb $(BACKEND)/final.odb
+	$(call own_check,$(ECO_COMPARE) scripts/eco_checks.tcl,eco_checks)
+
+# A0 against copies of itself: with one cell in twenty resized, with three in a hundred added as
+# BUFx24 hold buffers, and with one VDD strap taken out.
+ECO_SELFTEST = ECO_ODB=$(BACKEND)/final.odb ECO_BASE_ODB=$(BACKEND)/final.odb \
+  $(OPENROAD) -threads $(THREADS) -no_init -exit
+
+eco-checks-selftest: $(BACKEND)/final.odb
+	$(call expect_miss,$(ECO_SELFTEST) tests/cases/eco_touched_resized.tcl,eco_selftest_touched,^MISS eco_touched )
+	$(call expect_miss,$(ECO_SELFTEST) tests/cases/eco_hold_area_buffers.tcl,eco_selftest_hold_area,^MISS eco_hold_area )
+	$(call expect_miss,$(ECO_SELFTEST) tests/cases/eco_power_grid_strap.tcl,eco_selftest_power_grid,^MISS eco_power_grid )
+
+# SIGN-OFF
+# The own checks run even when sign-off fails, so that every miss is reported.
+eco-signoff: eco
+	$(SIGNOFF) run signoff/digne_lpm_eco.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
+	$(PYTHON) scripts/own_checks.py --eco || status=1; \
+	exit $$status
