@@ -23,7 +23,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # A stage that fails leaves no output behind to pass for a finished one.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest bitcount trial model bench ci signoff clean FORCE
+.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest bitcount trial model bench ci signoff signoff-a0 signoff-b0 clean FORCE
 all: place
 
 # STAMPS
@@ -156,13 +156,24 @@ bench:
 ci: bench gpl early fpcheck fpcheck-selftest
 
 # SIGN-OFF
-# The whole build to GDS with the hand-off views, the sign-off command with its figures recorded,
-# and the own checks, which run even when sign-off fails, so that every miss is reported. The
-# sign-off run comes last and alone, so it takes SIGNOFF_JOBS of the machine's 15 cores.
+# Both revisions from the RTL: A0's back end to GDS with its views, the sign-off command with its
+# figures recorded and the own checks, then B0's ECO on A0's database with its views, sign-off and
+# own checks. Each part runs to its end even after a miss, so that every miss is reported. The
+# sign-off runs come alone, so they take SIGNOFF_JOBS of the machine's 15 cores.
 SIGNOFF_JOBS ?= 14
-signoff: backend views
+signoff:
+	$(MAKE) --no-print-directory signoff-a0; status=$$?; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	exit $$status
+
+signoff-a0: backend views-a0
 	$(SIGNOFF) run signoff/digne_lpm.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-b0: eco views-b0
+	$(SIGNOFF) run signoff/digne_lpm_eco.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
+	$(PYTHON) scripts/own_checks.py --eco || status=1; \
 	exit $$status
 
 clean:

@@ -271,7 +271,7 @@ runs them on the current A0.
 Checks
 ------
 
-``make eco-signoff`` runs the sign-off command on B0, whose ``[frozen]`` table starts from A0's
+``make signoff-b0`` runs the sign-off command on B0, whose ``[frozen]`` table starts from A0's
 database and keeps its ports, logic, clock tree, pins, pin order and outline. The equivalence
 checks compare B0's netlist with the frozen RTL and with the frozen synthesized netlist. The own
 checks (``scripts/eco_checks.tcl``) then compare B0 with A0, each under its own key:

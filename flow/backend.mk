@@ -46,7 +46,7 @@ $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 # Post-route repair: one round on the routed database and its extraction, then a last ECO for
 # what that round's own extraction shows. Each repairs, legalizes only its new and changed cells,
 # and routes in detail only the nets that those touch, with every other wire kept.
-ECO_SETTINGS = flow/route_eco_wires.tcl flow/guides.tcl flow/clock_tree.tcl $(BACKEND_SETTINGS)
+ECO_SETTINGS = flow/route_eco_wires.tcl flow/guides.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(BACKEND_SETTINGS)
 DETAIL_SETTINGS = flow/eco_detail.tcl flow/eco_route.tcl flow/extract.tcl $(BACKEND_SETTINGS)
 
 # The detailed route of an ECO runs in a session of its own on the repair's global-route database

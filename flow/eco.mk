@@ -7,7 +7,7 @@ ECO_SCRIPTS = flow/eco.tcl flow/guides.tcl flow/clock_tree.tcl \
   flow/corners.tcl flow/read_constraints.tcl flow/stage_report.tcl flow/checks.tcl \
   constraints/digne_lpm_eco_func.sdc constraints/digne_lpm_eco_shift.sdc $(CONSTRAINTS) $(SETTINGS)
 
-.PHONY: eco eco-checks eco-checks-selftest eco-signoff
+.PHONY: eco eco-checks eco-checks-selftest
 
 $(ECO)/eco.sha256: FORCE
 	$(call stamp,$(ECO_INPUTS) $(ECO_SCRIPTS))
@@ -63,8 +63,4 @@ eco-checks-selftest: $(BACKEND)/final.odb
 	$(call expect_miss,$(ECO_SELFTEST) tests/cases/eco_power_grid_strap.tcl,eco_selftest_power_grid,^MISS eco_power_grid )
 
 # SIGN-OFF
-# The own checks run even when sign-off fails, so that every miss is reported.
-eco-signoff: eco
-	$(SIGNOFF) run signoff/digne_lpm_eco.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
-	$(PYTHON) scripts/own_checks.py --eco || status=1; \
-	exit $$status
+# make signoff-b0 (Makefile) runs the ECO revision's sign-off and its own checks.

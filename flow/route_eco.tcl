@@ -126,6 +126,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
+# CLOCK SPREAD
+# Trimmed on the extraction before the repair, which then mends the hold paths into the flops
+# that it makes later (trim_clock_spread in clock_tree.tcl).
+source [file join [file dirname [info script]] clock_trim.tcl]
+lassign [trim_clock_spread clock_trim] clock_buffers rerouted_clock_nets
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # RESISTIVE WIRES
 # The nets whose loads lose their transition along the wire are buffered first, on the extracted
 # parasitics. This is done inside the incremental global route, where the repair's own edits are
@@ -182,6 +190,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
+}
+dict for {name net} $rerouted_clock_nets {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -19,15 +19,20 @@ CHECKS = [
     ("scan-sim-selftest", None, None),
     ("fpcheck-final", "build/checks/fpcheck_final.log", "floorplan"),
     ("fpcheck-selftest", None, None),
+    ("views-a0", "build/checks/views_a0.log", None),
+    ("views-check-selftest", None, None),
+    ("pin-order-check", "build/checks/pin_order.log", None),
+    ("pin-order-check-selftest", None, None),
 ]
 
 # ECO REVISION
-# Run by make eco-signoff, on B0 against A0.
+# Run by make signoff-b0, on B0 against A0.
 ECO_CHECKS = [
+    ("views-b0", "build/checks/views_b0.log", None),
     ("eco-checks", "build/checks/eco_checks.log", None),
     ("eco-checks-selftest", None, None),
 ]
-KEYED_MISS = re.compile(r"^MISS ([a-z_]+) ")
+KEYED_MISS = re.compile(r"^MISS ([a-z_]+):? ")
 
 
 def pending_keys(path):
