@@ -1,17 +1,17 @@
 # CLOCK SPREAD
 # Sourced after clock_tree.tcl by the post-route rounds (route_eco.tcl, final_eco.tcl). The core
-# clock's flop arrivals must lie within 112 ps at SS (10% of the period). The tree builder balances gated against free branches on placement estimates, and on the sixth pass's
-# routed extraction they spread over 161 ps: one flop at 472 ps behind a buffer that the clock
-# net repair had put in front of it alone, the flops behind the update engine's nested clock gate
-# at 447 ps, and a few hundred flops on short branches near the clock port down to 311 ps. The
-# extraction gives the arrivals exactly, so the post-route rounds trim the spread ahead of their
-# hold repair. A buffer that drives one flop, where that flop is the latest by more than 10 ps,
-# is taken out. Then every group of flops on one clock net that lies more than 100 ps ahead of
-# the latest flop gets a buffer in front of it, one a round and three at most, and so does each
-# macro clock pin more than 25 ps ahead of the mean flop arrival. The buffer is sized by its
-# loads (BUFx4 up to 6, BUFx6f up to 14, BUFx8 above), for the clock transition limit. Needs
-# extracted parasitics. Returns the number of buffers added and a dict of the nets that lost a
-# buffer, which must be routed again.
+# clock's flop arrivals must lie within 112 ps at SS (10% of the period). The tree builder balances
+# gated against free branches on placement estimates, and on the sixth pass's routed extraction they
+# spread over 161 ps: one flop at 472 ps behind a buffer that the clock net repair had put in front
+# of it alone, the flops behind the update engine's nested clock gate at 447 ps, and a few hundred
+# flops on short branches near the clock port down to 311 ps. The extraction gives the arrivals
+# exactly, so the post-route rounds trim the spread ahead of their hold repair. A buffer that drives
+# one flop, where that flop is the latest by more than 10 ps, is taken out. Then every group of
+# flops on one clock net that lies more than 100 ps ahead of the latest flop gets a buffer in front
+# of it, one a round and three at most, and so does each macro clock pin more than 25 ps ahead of
+# the mean flop arrival. The buffer is sized by its loads (BUFx4 up to 6, BUFx6f up to 14, BUFx8
+# above), for the clock transition limit. Needs extracted parasitics. Returns the number of buffers
+# added and a dict of the nets that lost a buffer, which must be routed again.
 proc core_flop_arrivals {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
