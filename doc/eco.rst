@@ -49,9 +49,10 @@ exceptions checks with these files, and its effective SDC shows 10 ps of hold un
 Misses on A0
 ------------
 
-We measured the fifth pass's A0 final database (``final.odb`` with its extraction, via
-resistance included) against B0's constraints, with one corner's Liberty loaded in each
-OpenROAD session. The platform ships TT Liberty, so TT was measured too.
+We measured A0's final database from the sixth pass (``final.odb`` with its extraction, via
+resistance included, flow of commit 75d1c69) against B0's constraints, with one corner's Liberty
+loaded in each OpenROAD session, in a scratch session outside the flow. The platform ships TT
+Liberty, so TT was measured too.
 
 .. list-table::
    :header-rows: 1
@@ -66,63 +67,64 @@ OpenROAD session. The platform ships TT Liberty, so TT was measured too.
      - worst clock pin
    * - SS
      - func
-     - +25.3 ps
-     - +17.0 ps
+     - +55.1 ps
+     - +5.8 ps
      - 0
-     - 1,791
-     - 186.3 ps
-     - 62.1 ps
+     - 813
+     - 143.6 ps
+     - 66.9 ps
    * - SS
      - shift
-     - +984.5 ps
-     - +35.0 ps
+     - +995.0 ps
+     - +17.3 ps
      - 0
-     - 1,791
-     - 186.3 ps
-     - 62.1 ps
+     - 813
+     - 143.6 ps
+     - 66.9 ps
    * - TT
      - func
-     - +194.1 ps
-     - +5.0 ps
-     - 0
-     - 396
-     - 160.6 ps
-     - 42.9 ps
-   * - TT
-     - shift
-     - +1,028.8 ps
-     - +21.4 ps
-     - 0
-     - 396
-     - 160.6 ps
-     - 42.9 ps
-   * - FF
-     - func
-     - +281.5 ps
-     - -0.9 ps
+     - +204.9 ps
+     - -1.1 ps
      - 1
-     - 388
-     - 151.5 ps
-     - 38.5 ps
+     - 35
+     - 128.6 ps
+     - 59.4 ps
+   * - TT
+     - shift
+     - +1,035.8 ps
+     - +9.7 ps
+     - 0
+     - 35
+     - 128.6 ps
+     - 59.4 ps
+   * - FF
+     - func
+     - +281.7 ps
+     - -3.7 ps
+     - 9
+     - 46
+     - 128.9 ps
+     - 56.0 ps
    * - FF
      - shift
-     - +1,053.1 ps
-     - +11.0 ps
+     - +1,056.3 ps
+     - +4.8 ps
      - 0
-     - 388
-     - 151.5 ps
-     - 38.5 ps
+     - 46
+     - 128.9 ps
+     - 56.0 ps
 
-Transitions are the main work. At SS, 1,690 loads and 101 driver outputs on 286 nets are over
-120 ps, the worst at ``_50411_/A2`` (186.3 ps), which is the open A0 miss on ``net11941``. No clock
-pin is near 80 ps. A0's extra hold margin in its post-route repair leaves a single hold miss:
-``g_lane[12].u_lane.read_q[43]$_DFF_P_/SI`` at -0.9 ps in func at FF, with +964 ps of setup at SS.
+Transitions are the main work. At SS, 768 loads and 45 driver outputs on 120 nets are over
+120 ps, the worst at ``place8625/A`` (143.6 ps). The worst clock pin is
+``g_lane[5].u_lane.key_q[13]$_DFF_P_/CLK``, whose own clock buffer the post-route round took out
+to trim the clock spread. Nine endpoints miss hold in func at FF with 10 ps of uncertainty, the
+worst ``u_request.bank_q[11]$_DFF_P_/SI`` at -3.7 ps, seven of them on scan inputs, and each has
+more than 900 ps of setup at SS.
 
 The hold buffers are the cells that hold repair put in. ``repair_timing -hold`` names them
-``hold<n>`` and the ECO names its own ``hold_eco_<n>``; only buffers and delay cells with those
-names count. A0 has 3,048 of them, all ``BUFx2_ASAP7_75t_R``, with 222.20 um2 of the 5,385.76 um2
-of standard-cell area (4.13%). The standard cells are the 41,386 instances that are neither
-macros, fillers nor taps (A0 also has 1,323,907 fillers and 11,704 taps).
+``hold<n>`` and the ECOs name their own ``hold_eco_<n>``; only buffers and delay cells with those
+names count. A0 has 3,011 of them with 219.50 um2 of the 5,588.28 um2 of standard-cell area
+(3.93%). The standard cells are the 42,367 instances that are neither macros, fillers nor taps.
 
 Repair
 ------
@@ -171,8 +173,8 @@ before ``global_connect``.
 Budget
 ------
 
-The budget counts every standard cell that is added, resized or moved once, against A0's 41,386
-standard cells, fillers and taps left out of both counts: 4% is 1,655 cells. The script stops
+The budget counts every standard cell that is added, resized or moved once, against A0's 42,367
+standard cells, fillers and taps left out of both counts: 4% is 1,694 cells. The script stops
 before the detailed route when the count is over.
 
 Hold buffers are 0.0729 um2 each. At B0's standard-cell area the 8% limit leaves room for about

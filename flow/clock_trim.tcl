@@ -10,7 +10,8 @@
 # flops on one clock net that lies more than 100 ps ahead of the latest flop gets a buffer in front
 # of it, one a round and three at most, and so does each macro clock pin more than 25 ps ahead of
 # the mean flop arrival. The buffer is sized by its loads (BUFx4 up to 6, BUFx6f up to 14, BUFx8
-# above), for the clock transition limit. Needs extracted parasitics. Returns the number of buffers
+# above, and BUFx8 for a macro, whose clock pin took a BUFx4's output to 84.8 ps at SS), for the
+# clock transition limit. Needs extracted parasitics. Returns the number of buffers
 # added and a dict of the nets that lost a buffer, which must be routed again.
 proc core_flop_arrivals {} {
   set found {}
@@ -35,6 +36,9 @@ proc clock_lift {iterms prefix} {
   }
   set count [llength $iterms]
   set master [expr {$count > 14 ? "BUFx8_ASAP7_75t_L" : $count > 6 ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  if {[[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
+    set master BUFx8_ASAP7_75t_L
+  }
   insert_buffer -buffer_cell $master -load_pins $pins -location [list [expr {$x / $count}] [expr {$y / $count}]] \
     -buffer_name ${prefix}_$::clock_lifts -net_name ${prefix}_${::clock_lifts}_net
   incr ::clock_lifts

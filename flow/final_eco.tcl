@@ -39,6 +39,32 @@ global_route -start_incremental
 # The post-route round trims it (trim_clock_spread in clock_tree.tcl); this takes what its own
 # extraction still shows.
 source [file join [file dirname [info script]] clock_tree.tcl]
+
+# CLOCK DRIVERS
+# The post-route round's trim buffers are sized by their loads on nets without wire. On the
+# sixth pass's extraction the three in front of macro clock pins read 83.8 to 84.8 ps at their
+# own outputs at SS (BUFx4), against 80 ps. Every clock driver whose own output is over 66 ps
+# takes the next size up here, on the extraction, and is legalized and routed with the new cells.
+set resized_clock_drivers {}
+foreach net [clock_nets] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew <= 66.0} continue
+    set master [[$inst getMaster] getName]
+    set next [clock_next_size $master]
+    if {$next eq ""} {
+      puts [format "clock driver %s: %.1f ps, %s has no larger size" [$inst getName] $slew $master]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    puts [format "clock driver %s: %.1f ps, %s becomes %s" [$inst getName] $slew $master $next]
+    dict set resized_clock_drivers [$inst getName] $inst
+  }
+}
+puts "[dict size $resized_clock_drivers] clock drivers resized by their own output"
+
 source [file join [file dirname [info script]] clock_trim.tcl]
 lassign [trim_clock_spread clock_eco] clock_buffers rerouted_clock_nets
 report_worst_slack -max -digits 1
@@ -93,7 +119,8 @@ puts "$inserted hold buffers, [llength $skipped] endpoints left"
 # Only the new buffers move: every other cell is locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match *_eco_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[string match *_eco_* [$inst getName]] || [dict exists $resized_clock_drivers [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -117,7 +144,7 @@ check_placement -verbose
 # The nets of the new buffers lose their wires; every other wire stays.
 set touched {}
 foreach inst [$block getInsts] {
-  if {![string match *_eco_* [$inst getName]]} continue
+  if {![string match *_eco_* [$inst getName]] && ![dict exists $resized_clock_drivers [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
