@@ -132,3 +132,155 @@ This run is not the uninterrupted one that closes the base revision:
   (its database was kept, its log was overwritten), commit 236e49d names the base constraint
   files, and the placement stamp was written again and the outputs up to the routed extraction
   touched (``make -t``) before the run went on.
+
+Detailed route in a session of its own
+--------------------------------------
+
+The router cannot go on after DRT-1231 in the session where it stopped, so every ECO's detailed
+route now runs in a session of its own (``flow/eco_detail.tcl``, commit a0f189b). The repair
+stage writes its global-route database and ends. The make recipe (``eco_detail`` in
+``flow/backend.mk``) starts the detail session, and when that stops on DRT-1231 it reads the pin
+from the log, adds it to ``<stage>_blocked.txt`` and starts the session again on the same
+database. Each start takes the wires off every signal net of the listed pins' cells, the clock
+net excepted. Three stops end the stage. The post-route round, the last ECO and B0's ECO all use
+it. The stops cost about six minutes each (pin access, then the router's first minutes).
+
+The same clone went on from the round's global-route database of commit 53e72bc, whose repair
+part is unchanged in a0f189b. Its stamp was written again by hand and the database touched, so
+that ``make route-eco`` ran the detail session only. It stopped once, at the same pin
+(``g_lane\[5\].u_lane.key_q\[32\]$_DFF_P_/SE``), and the second session routed clean: 232, 4,
+2, 2, then 0 violations. That database read setup +49.7 ps at SS and hold +3.6 ps at FF on its
+own extraction.
+
+Clock spread
+------------
+
+The own clock check on the routed extraction of the main route (``route.odb``,
+``route_vias.spef``) read a core-clock spread of 161.0 ps at SS (311.0 to 472.0 ps, mean 369.8)
+and 97.7 ps at FF, against 112 ps. The flops' arrivals at SS, by 10 ps bins, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrival at SS
+     - flops
+     - where
+   * - 310 to 339 ps
+     - 100
+     - short branches near the clock port (``u_regs``, reset synchronizers, ``u_update`` state)
+   * - 340 to 399 ps
+     - 4,125
+     - the bulk
+   * - 400 to 449 ps
+     - 403
+     - lane read and lookup subtrees (420 to 440 ps), the update engine's nested gate (445 ps)
+   * - 472 ps
+     - 1
+     - ``g_lane[5].u_lane.key_q[13]``, alone behind ``wire13858``, which the clock net repair put
+       in front of it after ``max_length13859``
+
+The update engine's walk gate had two balance buffers in front of it, chosen by its own flops,
+and the gate nested under it (``_60828_``) put its 54 flops 60 ps later than the rest. A trial of
+the tree stage on the sixth pass's scan database balanced each gate by every flop below it,
+nested gates included, and grew chains in front of every early leaf. On placement estimates the
+nested flops were no longer the latest (470 to 468 ps at the top), the spread went from 160.0 to
+156.9 ps, and hold repair at the tree stage took 1,247 buffers instead of 680. Seven picoseconds
+for 567 hold buffers was not worth it, and the tree stage was left as it was.
+
+The spread is therefore trimmed on the extraction, where the arrivals are exact, in the
+post-route round ahead of its repair and again in the last ECO (``flow/clock_trim.tcl``, commits
+c40a834 and 75d1c69). A buffer that drives one flop is taken out when that flop is the latest by
+more than 10 ps. Every group of flops on one clock net more than 100 ps ahead of the latest flop
+gets a buffer in front of it (up to three rounds), and so does each macro clock pin more than
+25 ps ahead of the mean flop arrival.
+
+Post-route round and last ECO at commit 75d1c69
+-----------------------------------------------
+
+With the trim in it, the round ran again on the main route's database (its stamp followed
+``flow/route_eco.tcl``), then the last ECO, the finish, the GDS and the scan shift simulation.
+
+* Round: 1 clock driver resized by its loads and 6 by their own output, no port register buffer,
+  ``wire13858`` taken out (472.0 to 429.7 ps), 47 trim buffers on 35 clock nets and in front of 3
+  macros (bank 3 column 0 at -60.4 ps, bank 3 column 1 at -36.5 ps, bank 2 column 2 at -43.4 ps),
+  8 midpoint buffers, 4 transition buffers, 3 hold buffers. 129 nets lost their wires.
+* Its detailed route stopped on DRT-1231 at the same flop 5.5 minutes in, and the second session
+  routed clean in 26 min 32 s at 14 threads (423, 18, 8, then 0 violations, 27.3 GB at its peak).
+  The round took 46 minutes in all.
+* Its extraction: setup +53.9 ps at SS, hold +9.0 ps at SS and -1.0 ps at FF (one path,
+  -1.7 ps of TNS), worst clock pin 66.9 ps.
+* Last ECO: the flops then spread from 345.7 to 452.2 ps at SS (106.5 ps), and 15 more trim
+  buffers brought the floor to 352.2 ps. No load was over 150 ps. Seven endpoints under 3 ps of
+  hold at FF, all scan inputs, took a ``BUFx2``. 38 nets were routed again, clean
+  in one session (83, 1, 1, then 0 violations, 30 min 37 s, 26.9 GB).
+* Its extraction: setup +53.4 ps at SS, hold +10.8 ps at SS and +1.3 ps at FF, worst clock pin
+  66.9 ps (the flop that lost its buffer).
+
+Sign-off of A0
+--------------
+
+``make signoff-a0`` then wrote A0's views, ran ``signoff run signoff/digne_lpm.toml -j 14
+--record`` and the own checks. B0's ECO ran beside it. The sign-off run took 63 minutes, its
+routing check the longest at 3,805 s, and ended::
+
+   SIGNOFF FAIL digne_lpm (not signed off): 27 passed; failed: electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+
+``electrical`` failed on one item only: ``pending/slew/*: nothing fails under the pending row
+digne_lpm:electrical:slew/*: remove the row``. The row was the fifth pass's transition miss, and
+every signal pin now lies under 160 ps (143.6 ps at SS on ``place8625/A``). The row was taken out
+and the sign-off run made again on the same database (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth pass
+     - sixth pass
+   * - setup at SS, func
+     - +25.3 ps
+     - +55.1 ps
+   * - hold at FF
+     - +4.2 ps
+     - +1.3 ps
+   * - hold at SS
+     - +22.0 ps
+     - +10.8 ps
+   * - worst signal pin at SS
+     - 186.3 ps
+     - 143.6 ps
+   * - worst clock pin at TT (sign-off, 60 ps)
+     - 42.9 ps
+     - 59.4 ps
+   * - port register skew at SS, core clock
+     - 33.4 ps
+     - 19.8 ps
+   * - core-clock spread at SS and FF (own, 112 ps)
+     - 135.0 ps, 82.0 ps
+     - 100.2 ps, 70.4 ps
+   * - macro clock offset at SS (own, 30 ps)
+     - -56.7 ps at worst
+     - -24.7 to +12.1 ps
+   * - IR drop, VDD and VSS (estimate)
+     - 0.48%, 0.46%
+     - 0.62%, 0.44%
+   * - power at TT (estimate)
+     - 71.8 mW
+     - 72.0 mW
+   * - placed standard cells, area
+     - 41,386, 5,385.8 um2
+     - 42,367, 5,588.3 um2
+
+The worst clock pin at TT is ``g_lane[5].u_lane.key_q[13]/CLK``, the flop whose lone buffer the
+trim took out: it is 0.6 ps under sign-off's 60 ps. The hold at FF is +1.3 ps, on a scan input
+(``u_request.bank_q[11]/SI``). Both margins are small. The excerpts of the worst paths and the
+clock insertion per clock are in runs/closing_excerpts_ss.txt and runs/closing_excerpts_ff.txt.
+
+The own checks passed except the clock checks. Clock skew and macro offset passed, but
+``clock_transition`` missed on three pins at SS: ``clock_trim_4417456/Y`` 84.8 ps,
+``clock_trim_4617458/Y`` 84.5 ps and ``clock_trim_4517457/Y`` 83.8 ps, the BUFx4 trim buffers in
+front of the macros of bank 3 column 0, bank 3 column 1 and bank 2 column 2. The macro's Liberty
+loads a BUFx4 harder than a flop does (the same was seen in the third pass). Commit 8991240 gives a
+macro a BUFx8 in the trim and makes the last ECO upsize every clock driver over 66 ps on its own
+output. It has not run yet.
+
