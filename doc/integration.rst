@@ -41,9 +41,9 @@ The project's SDC counts every port budget from the mean clock arrival at the bl
 
 Each file is written in openroad on the routed database with its extraction, after the project SDC has been read there as sign-off reads it. An input's ``-max`` figure is its budget plus the clock's late arrival at the reference register, and its ``-min`` figure is the budget plus the early arrival. Output figures subtract the same arrivals. Everything else is copied from the project SDC as it stands, with the written reasons of its exceptions: clocks (propagated), uncertainties, derates, transition limits, case analysis, loads, drivers and exceptions. The times are in ps and the loads in fF.
 
-Before a file is kept it is read back in a new session, and every port's setup and hold slack must equal the project SDC's within 0.01 ps. Every signal port but ``core_clk`` and ``fabric_clk`` must also have a delay. On the fifth pass's A0 database the four files agreed within 0.001 ps. The reference arrivals were these:
+Before a file is kept it is read back in a new session, and every port's setup and hold slack must equal the project SDC's within 0.01 ps. Every signal port but ``core_clk`` and ``fabric_clk`` must also have a delay. On the sixth pass's A0 database the files agreed within 0.002 ps. The reference arrivals were these:
 
-.. list-table:: Clock arrival at the reference registers, A0, fifth pass
+.. list-table:: Clock arrival at the reference registers, A0, sixth pass
    :header-rows: 1
 
    * - clock
@@ -53,31 +53,31 @@ Before a file is kept it is read back in a new session, and every port's setup a
      - early
    * - ``core_clk``
      - SS
-     - ``g_lane[12].u_lane.key_q[39]$_DFF_P_/CLK``
-     - 442.003 ps
-     - 387.822 ps
+     - ``g_lane[2].u_lane.done_q$_SDFF_PP0_/CLK``
+     - 372.695 ps
+     - 327.888 ps
    * - ``core_clk``
      - FF
-     - ``g_lane[9].u_lane.read_q[108]$_DFF_P_/CLK``
-     - 271.441 ps
-     - 236.881 ps
+     - ``g_lane[8].u_lane.read_q[54]$_DFF_P_/CLK``
+     - 223.678 ps
+     - 196.156 ps
    * - ``fabric_clk``
      - SS
-     - ``u_ahb_port.response_data[7]$_DFF_P_/CLK``
-     - 143.249 ps
-     - 123.554 ps
+     - ``u_ahb_port.u_acknowledge_sync.sync_q$_DFF_P_/CLK``
+     - 145.705 ps
+     - 126.878 ps
    * - ``fabric_clk``
      - FF
-     - ``u_ahb_port.write_data_held[2]$_DFF_P_/CLK``
-     - 83.144 ps
-     - 72.216 ps
+     - ``u_ahb_port.u_acknowledge_sync.sync_q$_DFF_P_/CLK``
+     - 85.471 ps
+     - 74.942 ps
 
-Both modes use the same registers and arrivals. Sign-off's record of the fifth pass chose the same registers, and its reports show the same arrivals to 0.1 ps.
+Both modes use the same registers and arrivals.
 
 Pins
 ----
 
-The four data interfaces leave the block on the north edge, on M5, in the order that the dispatcher's pins dictate (Digne-LPM requirements, Outline and pins). From west to east they are the update command, the update response, the lookup and the result. The order is written in ``flow/pins.txt``, which the pin placement and the floorplan check both read. Pins follow each other at 1.584 um. The table below was printed by ``scripts/views_pin_table.tcl`` (``make pin-table``) from the fifth pass's routed A0 database (``build/backend/final.odb``). B0 keeps A0's pins. Offsets are measured from the west edge of the block to the centre of the pin.
+The four data interfaces leave the block on the north edge, on M5, in the order that the dispatcher's pins dictate (Digne-LPM requirements, Outline and pins). From west to east they are the update command, the update response, the lookup and the result. The order is written in ``flow/pins.txt``, which the pin placement and the floorplan check both read. Pins follow each other at 1.584 um. The table below was printed by ``scripts/views_pin_table.tcl`` (``make pin-table``) from the sixth pass's routed A0 database (``build/backend/final.odb``), the same table as the fifth pass's. B0 keeps A0's pins. Offsets are measured from the west edge of the block to the centre of the pin.
 
 .. table:: North edge, west to east
 
@@ -302,15 +302,15 @@ Clocks and resets
    * - ``core_clk``
      - 1,119.8 ps (893 MHz)
      - 10 ns
-     - 414.9 ps
-     - 254.2 ps
+     - 374.8 ps
+     - 224.0 ps
    * - ``fabric_clk``
      - 2,500 ps (400 MHz)
      - 10 ns
-     - 133.4 ps
-     - 77.7 ps
+     - 147.1 ps
+     - 85.8 ps
 
-The two clocks are asynchronous. The arrivals are the block's own clock insertion on the fifth pass's A0 database, measured from the clock pin, and the timing models carry them. The level above must balance its own registers against these figures.
+The two clocks are asynchronous. The arrivals are the block's own clock insertion on the sixth pass's A0 database, measured from the clock pin, and the timing models carry them. The level above must balance its own registers against these figures.
 
 Both resets, ``core_rst_n`` and ``fabric_rst_n``, are active low and asynchronous at the pin. Each enters its domain through a two-flop synchronizer, so its effect starts and ends two cycles after the pin changes, and a pulse must last at least four cycles of the slower clock. The pins are bounded to one core period (1,119.8 ps, ignoring clock latency) and have no hold check. The domains can be reset alone and in any order.
 
@@ -368,7 +368,7 @@ In operation both scan controls are held low and the scan ports carry nothing. I
 Power and IR drop
 -----------------
 
-The fifth pass's sign-off run on A0 found a static IR drop of 0.48% on VDD and 0.46% on VSS, with the supplies at the block's M7 pins and 3 mW for each macro at one access a cycle. These figures are estimates, because the macro has a typical-only model. The specification's limit is 2% per rail (Digne-LPM requirements, Targets). In the chip the block's drop adds to the drop of the level above, so the limit is shared between the two. We take 0.5% per rail for the block, which covers both figures, so the level above keeps 1.5% per rail from its bumps to the block's M7 pins. The margin inside the block's share is small, so a rise in the block's figure must be taken from the level above by agreement. B0's drop has not been measured.
+The sixth pass's sign-off run on A0 found a static IR drop of 0.62% on VDD and 0.44% on VSS, with the supplies at the block's M7 pins and 3 mW for each macro at one access a cycle (the fifth pass's was 0.48% and 0.46%). These figures are estimates, because the macro has a typical-only model. The specification's limit is 2% per rail (Digne-LPM requirements, Targets). In the chip the block's drop adds to the drop of the level above, so the limit is shared between the two. We take 0.7% per rail for the block, which covers both passes, so the level above keeps 1.3% per rail from its bumps to the block's M7 pins. The margin inside the block's share is small, so a rise in the block's figure must be taken from the level above by agreement. B0's drop has not been measured.
 
 What the views leave out
 ------------------------
@@ -404,10 +404,10 @@ B0 answers a raised hold uncertainty and a tighter signal transition limit for t
      - routed base design
      - A0's routed database with hold and transition repair
    * - setup and hold slack at sign-off
-     - +25.3 ps at SS, +4.2 ps hold at FF (fifth pass)
+     - +55.1 ps at SS, +1.3 ps hold at FF (sixth pass)
      - not measured yet
    * - IR drop
-     - 0.48% VDD, 0.46% VSS (estimates)
+     - 0.62% VDD, 0.44% VSS (estimates)
      - not measured yet
 
 The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. B0's counts, slack and IR drop are not measured yet, and its views have not been written, because the ECO's outputs do not exist. A0 is not signed off. Its open items are listed in the README.

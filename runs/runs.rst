@@ -317,5 +317,65 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 
      - 
      - backend_sixth_pass.rst
+   * - repair after routing, sixth pass, third and fourth attempts
+     - daab285, 53e72bc
+     - route_eco, in-session retry stood at 120 violations; then DRT-1231 again
+     - 
+     - 
+     - 
+     - 
+     - 120
+     - 
+     - backend_sixth_pass.rst
+   * - detail session on its own, restarted after DRT-1231, sixth pass
+     - a0f189b
+     - route_eco, extracted
+     - +49.7 ps
+     - 0
+     - +21.9 ps SS, +3.6 ps FF
+     - 
+     - 0
+     - 
+     - backend_sixth_pass.rst
+   * - clock tree balanced through nested gates (trial, not kept)
+     - working tree at c40a834
+     - cts, placement estimates
+     - +4.8 ps
+     - 0
+     - +11.4 ps SS, +4.0 ps FF
+     - 
+     - 
+     - 
+     - backend_sixth_pass.rst
+   * - post-route round with the clock trim, sixth pass
+     - 75d1c69
+     - route_eco, extracted
+     - +53.9 ps
+     - 0
+     - +9.0 ps SS, -1.0 ps FF
+     - 
+     - 0
+     - 
+     - backend_sixth_pass.rst
+   * - last ECO, finish and GDS, sixth pass
+     - 75d1c69
+     - final, extracted
+     - +53.4 ps
+     - 0
+     - +10.8 ps SS, +1.3 ps FF
+     - 
+     - 0
+     - 5,588.3 um2
+     - backend_sixth_pass.rst
+   * - sign-off of A0, sixth pass
+     - 75d1c69
+     - signoff run, SIGNOFF FAIL on a stale pending row only
+     - +55.1 ps
+     - 0
+     - +10.8 ps SS, +1.3 ps FF
+     - 
+     - passed
+     - 5,588.3 um2
+     - backend_sixth_pass.rst
 
 Empty cells are figures that the stage does not produce.
