@@ -270,6 +270,20 @@ Not run in the trial: the detailed route of the changed nets, the antenna check,
 extraction of B0, its GDS and the sign-off run of ``signoff/digne_lpm_eco.toml``. ``make eco``
 runs them on the current A0.
 
+Run on the sixth pass's database
+--------------------------------
+
+``make eco`` on the sixth pass's A0 (flow of commit 75d1c69) resized 133 drivers, put in 296
+midpoint buffers on 166 nets over two rounds and 63 hold buffers, and touched 492 cells (1.16% of
+42,367). On global-route estimates it left no signal pin over 120 ps (worst 110.0 ps) and hold at
++5.1 ps at FF. Its 873 changed nets routed clean with every other wire kept, in 55 minutes at 14
+threads. The routed extraction then read setup +53.7 ps at SS and hold +4.9 ps at FF with 10 ps
+of uncertainty, but 25 scan-enable pins of the lanes' ``tag_q`` flops over 120 ps at SS (worst
+134.4 ps), on nets whose midpoint buffers were judged on estimated wire. B0 therefore needs a
+second round on its own extraction, like A0's last ECO, before it can pass. The own checks passed
+on that database: 1.16% touched, hold buffers 3.97% of the standard-cell area, the supply shapes
+unchanged.
+
 Checks
 ------
 

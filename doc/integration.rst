@@ -405,12 +405,12 @@ B0 answers a raised hold uncertainty and a tighter signal transition limit for t
      - A0's routed database with hold and transition repair
    * - setup and hold slack at sign-off
      - +55.1 ps at SS, +1.3 ps hold at FF (sixth pass)
-     - not measured yet
+     - +53.7 ps at SS, +4.9 ps hold at FF on the ECO's own extraction (sixth pass)
    * - IR drop
      - 0.62% VDD, 0.44% VSS (estimates)
      - not measured yet
 
-The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. B0's counts, slack and IR drop are not measured yet, and its views have not been written, because the ECO's outputs do not exist. A0 is not signed off. Its open items are listed in the README.
+The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. On the sixth pass B0 touched 1.16% of the cells and its hold buffers took 3.97% of the area, but 25 scan-enable pins read over 120 ps at SS on its extraction (doc/eco.rst), so B0 is not signed off either. A0 is not signed off. Its open items are listed in the README.
 
 Pending
 -------

@@ -284,3 +284,30 @@ loads a BUFx4 harder than a flop does (the same was seen in the third pass). Com
 macro a BUFx8 in the trim and makes the last ECO upsize every clock driver over 66 ps on its own
 output. It has not run yet.
 
+B0's ECO on this A0
+-------------------
+
+``make eco`` ran ``flow/eco.tcl`` on A0's final database and extraction at commit 75d1c69. On
+B0's constraints (10 ps of hold uncertainty, 120 ps of signal transition) A0 read 813 signal pins
+over 120 ps at SS (768 loads and 45 driver outputs on 120 nets, worst 143.6 ps), 35 at TT and 46
+at FF, and nine hold misses in func at FF (worst -3.7 ps), all with more than 900 ps of setup.
+
+* Repair: 133 drivers resized, 292 midpoint buffers on 163 nets and 4 more on 3 nets in the
+  second round, 63 hold buffers. 492 cells touched (359 added, 133 resized, 46 of them moved),
+  1.16% of 42,367 against the 4% budget. 873 nets lost their wires. On global-route estimates: no
+  signal pin over 120 ps (worst 110.0 ps), hold +5.1 ps at FF, setup +53.4 ps at SS.
+* Its detailed route ran in one session but was stopped once, 20 minutes in, because it and A0's
+  sign-off run together left 2 GB of the machine's memory free. Started again alone on the same
+  global-route database, it routed clean in 54 min 43 s at 14 threads beside A0's second
+  sign-off run: 4,466, 111, 2, then 0 violations (27.5 GB at its peak). The first pass's
+  violations were shorts (2,123), end-of-line keep-outs (1,216) and spacing on M2 to M4.
+* Its extraction: setup +53.7 ps at SS, hold +17.7 ps at SS and +4.9 ps at FF with 10 ps of
+  uncertainty, and 25 signal pins over 120 ps at SS, all on scan-enable nets (``tag_q`` flops'
+  ``SE`` pins in the lanes, worst ``g_lane[2].u_lane.tag_q[2]/SE`` at 134.4 ps). The repair timed
+  the midpoint buffers' new nets on global-route estimates, and the routed wires on those nets
+  came out longer. B0 needs a second round on its own extraction, as A0 has.
+* The ECO's own checks, run by hand on the two databases: ``eco_touched`` passed (492 of 42,367,
+  1.16%), ``eco_hold_area`` passed (3,074 hold buffers, 224.09 of 5,638.67 um2, 3.97%) and
+  ``eco_power_grid`` passed (161,829 supply shapes in both). ``runs/eco_touched.txt`` lists the
+  touched cells.
+

@@ -10,7 +10,7 @@ The picture is drawn from the sixth pass's final A0 database (`make floorplan-pi
 
 The base revision A0 is routed, streamed and timed at sign-off, but it is not signed off. Its figures come from the sixth pass (runs/backend_sixth_pass.rst): one clean clone, built through the main route at commit 0771db5 and finished with the post-route round, the last ECO, the GDS, the views and the sign-off run at commit 75d1c69 (the round and the ECO were started again as the flow changed, so the run is not the uninterrupted one that the sign-off of A0 asks for). Its first sign-off run ended SIGNOFF FAIL with 27 checks passing, and the one check that failed, `electrical`, failed only on a row left in `signoff/pending` for the fifth pass's transition miss, which no longer fails (worst signal pin 143.6 ps at SS against 160 ps). The row is gone; a second sign-off run of the same database without it is recorded below. The own checks pass except the 80 ps clock transition, which three clock buffers miss at SS (84.8 ps at worst, `signoff/pending`).
 
-The ECO revision B0 ran on that A0 database: 492 cells touched (1.16% against 4%), every signal pin under 120 ps and hold at FF +5.1 ps with 10 ps of uncertainty on its global-route estimates. Its detailed route, extraction, GDS, views and sign-off run are recorded below. Release 1.0 has not been made.
+The ECO revision B0 ran on that A0 database (`make eco`): 492 cells touched (1.16% against 4%), hold buffers 3.97% of the standard-cell area, the supply shapes unchanged, and its 873 changed nets routed clean with every other wire kept. Its own extraction reads setup +53.7 ps at SS and hold +4.9 ps at FF with 10 ps of uncertainty, but 25 scan-enable pins over 120 ps at SS (134.4 ps at worst), whose midpoint buffers the ECO judged on global-route estimates. B0 needs a second round on its own extraction and is not signed off (`signoff/pending`). Release 1.0 has not been made.
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2), which the floorplan takes as fixed figures. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -46,7 +46,7 @@ Open:
 
 - A0's own clock transition check: three trim buffers in front of macro clock pins at 83.8 to 84.8 ps at SS. The trim now puts a BUFx8 there and the last ECO upsizes every clock driver over 66 ps on its own output (commit 8991240), which has not run yet;
 - no uninterrupted `make signoff` from an empty folder has been made at one commit, for A0 or for both revisions, and release 1.0 with its `--release` runs and the `v1.0` tag is not made;
-- B0's sign-off: see runs/backend_sixth_pass.rst for how far it got;
+- B0: 25 scan-enable pins over 120 ps at SS after its detailed route; a second ECO round on B0's own extraction is still to be written, and B0's sign-off run on this database is recorded in runs/backend_sixth_pass.rst as far as it got;
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
 - the repair's wire-load estimate for the nets that it changes;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
