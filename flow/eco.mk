@@ -14,12 +14,29 @@ $(ECO)/eco.sha256: FORCE
 
 # The repair and its incremental global route, then the detailed route of the changed nets in a
 # session of its own (eco_detail in flow/backend.mk), alone like the base revision's, with
-# ECO_THREADS.
-$(ECO)/eco_global.odb: $(ECO_INPUTS) $(ECO)/eco.sha256
+# ECO_THREADS. The first round repairs on A0's extraction and judges its new nets on estimates, so
+# a second round (flow/final_eco.tcl, as A0's last ECO, with B0's constraints and targets and the
+# clock tree kept) mends what its own extraction shows: on the sixth pass 25 scan-enable pins
+# read up to 134.4 ps at SS after the first round's detailed route.
+B0_ROUND2 = FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_FROM=eco_first ECO_TO=eco ECO_CLOCK=0 \
+  ECO_SLEW_TARGET=110.0 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc
+
+$(ECO)/eco_first_global.odb: $(ECO_INPUTS) $(ECO)/eco.sha256
 	cd $(ECO) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ECO_ODB=$(CURDIR)/$(BACKEND)/final.odb ECO_SPEF=$(CURDIR)/$(BACKEND)/final.spef \
 	  $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco.tcl > eco.log 2>&1 \
 	  || { tail -20 eco.log; exit 1; }
+$(ECO)/eco_first_detail.sha256: FORCE
+	$(call stamp,$(ECO)/eco_first_global.odb constraints/digne_lpm_eco_func.sdc $(DETAIL_SETTINGS))
+$(ECO)/eco_first.odb: $(ECO)/eco_first_global.odb $(ECO)/eco_first_detail.sha256
+	$(call eco_detail,eco_first,ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc)
+$(ECO)/eco_first.spef: $(ECO)/eco_first.odb
+
+$(ECO)/eco_second.sha256: FORCE
+	$(call stamp,$(ECO)/eco_first.odb $(ECO)/eco_first.spef flow/final_eco.tcl constraints/digne_lpm_eco_func.sdc $(ECO_SETTINGS))
+$(ECO)/eco_global.odb: $(ECO)/eco_first.odb $(ECO)/eco_first.spef $(ECO)/eco_second.sha256
+	cd $(ECO) && $(B0_ROUND2) $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/final_eco.tcl \
+	  > eco_second.log 2>&1 || { tail -20 eco_second.log; exit 1; }
 $(ECO)/eco_detail.sha256: FORCE
 	$(call stamp,$(ECO)/eco_global.odb constraints/digne_lpm_eco_func.sdc $(DETAIL_SETTINGS))
 $(ECO)/eco.odb: $(ECO)/eco_global.odb $(ECO)/eco_detail.sha256

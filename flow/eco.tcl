@@ -493,8 +493,8 @@ foreach pin [get_pins -of_objects [get_cells *]] {
 }
 puts [format "estimate: %d signal pins over 120 ps, worst signal pin %.1f ps (%s), worst clock pin %.1f ps (%s)" \
   $signal_over {*}[dict get $worst signal] {*}[dict get $worst clock]]
-write_db $build/eco_global.odb
+write_db $build/eco_first_global.odb
 
-# The detailed route, antenna check, fill, netlist, DEF and extraction run in a session of their
-# own (eco_detail.tcl with ECO_VIEWS=1), which the make recipe starts again when the router stops
-# on a pin without access.
+# The detailed route, antenna check, fill and extraction run in a session of their own
+# (eco_detail.tcl), which the make recipe starts again when the router stops on a pin without
+# access. A second round on that extraction (final_eco.tcl) then writes B0.

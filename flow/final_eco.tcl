@@ -7,17 +7,26 @@ source [file join [file dirname [info script]] settings.tcl]
 # untouched net kept as it is: midpoint buffers for each net with a load over the transition
 # target, a buffer in front of each endpoint under the hold target at either corner, and only the
 # nets of the new buffers routed. With nothing to mend, no net is routed. Reads ${eco_from}.odb and
-# .spef, writes ${eco_to}.odb and .spef.
+# .spef, writes ${eco_to}_global.odb. B0 runs it as its second round on its own extraction, with
+# its own constraints (ECO_FUNC_SDC), its transition target (ECO_SLEW_TARGET) and the clock tree
+# left as it is (ECO_CLOCK=0).
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 read_db $::env(FLOW_BUILD)/$eco_from.odb
 source [file join [file dirname [info script]] corners.tcl]
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
+set start_names {}
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
 read_spef -corner ss $::env(FLOW_BUILD)/$eco_from.spef
 read_spef -corner ff $::env(FLOW_BUILD)/$eco_from.spef
 # The constraints follow the extraction, as in sign-off (see route_eco.tcl).
 set ::clock_tree_built 1
+if {[info exists ::env(ECO_FUNC_SDC)]} {
+  set func_sdc $::env(ECO_FUNC_SDC)
+}
 source [file join [file dirname [info script]] read_constraints.tcl]
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
@@ -35,45 +44,51 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# CLOCK SPREAD
-# The post-route round trims it (trim_clock_spread in clock_tree.tcl); this takes what its own
-# extraction still shows.
 source [file join [file dirname [info script]] clock_tree.tcl]
-
-# CLOCK DRIVERS
-# The post-route round's trim buffers are sized by their loads on nets without wire. On the
-# sixth pass's extraction the three in front of macro clock pins read 83.8 to 84.8 ps at their
-# own outputs at SS (BUFx4), against 80 ps. Every clock driver whose own output is over 66 ps
-# takes the next size up here, on the extraction, and is legalized and routed with the new cells.
 set resized_clock_drivers {}
-foreach net [clock_nets] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
-    if {$slew <= 66.0} continue
-    set master [[$inst getMaster] getName]
-    set next [clock_next_size $master]
-    if {$next eq ""} {
-      puts [format "clock driver %s: %.1f ps, %s has no larger size" [$inst getName] $slew $master]
-      continue
+set rerouted_clock_nets {}
+if {![info exists ::env(ECO_CLOCK)] || $::env(ECO_CLOCK)} {
+  # CLOCK DRIVERS
+  # The post-route round's trim buffers are sized by their loads on nets without wire. On the
+  # sixth pass's extraction the three in front of macro clock pins read 83.8 to 84.8 ps at their
+  # own outputs at SS (BUFx4), against 80 ps. Every clock driver whose own output is over 66 ps
+  # takes the next size up here, on the extraction, and is legalized and routed with the new cells.
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew <= 66.0} continue
+      set master [[$inst getMaster] getName]
+      set next [clock_next_size $master]
+      if {$next eq ""} {
+        puts [format "clock driver %s: %.1f ps, %s has no larger size" [$inst getName] $slew $master]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      puts [format "clock driver %s: %.1f ps, %s becomes %s" [$inst getName] $slew $master $next]
+      dict set resized_clock_drivers [$inst getName] $inst
     }
-    $inst swapMaster [[ord::get_db] findMaster $next]
-    puts [format "clock driver %s: %.1f ps, %s becomes %s" [$inst getName] $slew $master $next]
-    dict set resized_clock_drivers [$inst getName] $inst
   }
-}
-puts "[dict size $resized_clock_drivers] clock drivers resized by their own output"
+  puts "[dict size $resized_clock_drivers] clock drivers resized by their own output"
 
-source [file join [file dirname [info script]] clock_trim.tcl]
-lassign [trim_clock_spread clock_eco] clock_buffers rerouted_clock_nets
+  # CLOCK SPREAD
+  # The post-route round trims it (clock_trim.tcl); this takes what its own extraction still shows.
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  lassign [trim_clock_spread clock_eco] clock_buffers rerouted_clock_nets
+} else {
+  puts "the clock tree is kept as it is"
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TRANSITION
 # The same midpoint buffers in clusters as in the post-route round (route_eco_wires.tcl): loads
-# over 150 ps at SS, at most 12 loads within 40 um to a BUFx6f.
+# over 150 ps at SS (B0: 110 ps), at most 12 loads within 40 um to a BUFx6f.
 set midpoint_prefix slew_eco
+if {[info exists ::env(ECO_SLEW_TARGET)]} {
+  set midpoint_limit $::env(ECO_SLEW_TARGET)
+}
 source [file join [file dirname [info script]] route_eco_wires.tcl]
 set slew_buffers $midpoint_buffers
 
@@ -119,7 +134,7 @@ puts "$inserted hold buffers, [llength $skipped] endpoints left"
 # Only the new buffers move: every other cell is locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match *_eco_* [$inst getName]] || [dict exists $resized_clock_drivers [$inst getName]]} continue
+  if {![dict exists $start_names [$inst getName]] || [dict exists $resized_clock_drivers [$inst getName]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
@@ -144,7 +159,7 @@ check_placement -verbose
 # The nets of the new buffers lose their wires; every other wire stays.
 set touched {}
 foreach inst [$block getInsts] {
-  if {![string match *_eco_* [$inst getName]] && ![dict exists $resized_clock_drivers [$inst getName]]} continue
+  if {[dict exists $start_names [$inst getName]] && ![dict exists $resized_clock_drivers [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

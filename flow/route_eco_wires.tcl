@@ -25,6 +25,9 @@ set cluster_span 40.0
 if {![info exists midpoint_prefix]} {
   set midpoint_prefix midpoint
 }
+if {![info exists midpoint_limit]} {
+  set midpoint_limit 150.0
+}
 
 # Returns the pin's location in um.
 proc pin_location {pin dbu} {
@@ -56,7 +59,7 @@ set slow_loads {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction==input"] {
   if {[get_property $pin is_clock]} continue
   set slew [get_property $pin slew_max]
-  if {$slew <= 150.0} continue
+  if {$slew <= $midpoint_limit} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
