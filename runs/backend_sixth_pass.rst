@@ -271,6 +271,14 @@ and the sign-off run made again on the same database (see below).
      - 41,386, 5,385.8 um2
      - 42,367, 5,588.3 um2
 
+The second sign-off run, on the same database with the row taken out, ran beside B0's detailed
+route and took 71 minutes (routing 4,266 s). It ended::
+
+   SIGNOFF PASS digne_lpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+
+Its figures are those of the first run and are recorded in ``runs/signoff.csv``.
+
 The worst clock pin at TT is ``g_lane[5].u_lane.key_q[13]/CLK``, the flop whose lone buffer the
 trim took out: it is 0.6 ps under sign-off's 60 ps. The hold at FF is +1.3 ps, on a scan input
 (``u_request.bank_q[11]/SI``). Both margins are small. The excerpts of the worst paths and the

@@ -377,5 +377,15 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,588.3 um2
      - backend_sixth_pass.rst
+   * - second sign-off of A0, pending row taken out, sixth pass
+     - 75d1c69
+     - signoff run, SIGNOFF PASS
+     - +55.1 ps
+     - 0
+     - +10.8 ps SS, +1.3 ps FF
+     - 
+     - passed
+     - 5,588.3 um2
+     - backend_sixth_pass.rst
 
 Empty cells are figures that the stage does not produce.

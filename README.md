@@ -8,7 +8,7 @@ The picture is drawn from the sixth pass's final A0 database (`make floorplan-pi
 
 ## Status
 
-The base revision A0 is routed, streamed and timed at sign-off, but it is not signed off. Its figures come from the sixth pass (runs/backend_sixth_pass.rst): one clean clone, built through the main route at commit 0771db5 and finished with the post-route round, the last ECO, the GDS, the views and the sign-off run at commit 75d1c69 (the round and the ECO were started again as the flow changed, so the run is not the uninterrupted one that the sign-off of A0 asks for). Its first sign-off run ended SIGNOFF FAIL with 27 checks passing, and the one check that failed, `electrical`, failed only on a row left in `signoff/pending` for the fifth pass's transition miss, which no longer fails (worst signal pin 143.6 ps at SS against 160 ps). The row is gone; a second sign-off run of the same database without it is recorded below. The own checks pass except the 80 ps clock transition, which three clock buffers miss at SS (84.8 ps at worst, `signoff/pending`).
+The base revision A0 is routed and streamed, and its database passes sign-off: `signoff run signoff/digne_lpm.toml` on the sixth pass's A0 ended `SIGNOFF PASS digne_lpm: 28 passed` (runs/backend_sixth_pass.rst). The closure of A0 is still open, for two reasons. First, the run was not the uninterrupted one from an empty folder: one clean clone was built through the main route at commit 0771db5, and its post-route round, last ECO, GDS, views and sign-off ran at commit 75d1c69 as the flow changed. Second, one own check misses. The 80 ps clock transition is missed by three clock buffers at SS (84.8 ps at worst, `signoff/pending`). Every other own check passes. The first sign-off run of this database failed only on a pending row left over from the fifth pass's transition miss, which no longer fails. Without that row the second run passed.
 
 The ECO revision B0 ran on that A0 database (`make eco`): 492 cells touched (1.16% against 4%), hold buffers 3.97% of the standard-cell area, the supply shapes unchanged, and its 873 changed nets routed clean with every other wire kept. Its own extraction reads setup +53.7 ps at SS and hold +4.9 ps at FF with 10 ps of uncertainty, but 25 scan-enable pins over 120 ps at SS (134.4 ps at worst), whose midpoint buffers the ECO judged on global-route estimates. B0 needs a second round on its own extraction and is not signed off (`signoff/pending`). Release 1.0 has not been made.
 
@@ -38,9 +38,9 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 | mutants 26 of 30 caught, 14 of 20 in control | 86.7%, control 100% (survivors listed below) | sign-off `mutants` |
 | coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | sign-off `coverage`, also in CI |
 
-The A0 figures come from the sign-off run of the sixth pass at commit 75d1c69 (`signoff run signoff/digne_lpm.toml -j 14 --record`, figures in `runs/signoff.csv`) and from `make own-checks` after it. The stages ran at `THREADS=8`, the main route and the post-route repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+The A0 figures come from the sign-off runs of the sixth pass at commit 75d1c69 (`signoff run signoff/digne_lpm.toml -j 14 --record`, SIGNOFF PASS on the second, figures in `runs/signoff.csv`) and from `make own-checks` after the first. The stages ran at `THREADS=8`, the main route and the post-route repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair and the core clock's spread trimmed on the extraction, the ECO stage with its own checks, the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, the RTL freeze, and the sixth pass's sign-off run with every check but the stale pending row passing.
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair and the core clock's spread trimmed on the extraction, the ECO stage with its own checks, the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, the RTL freeze, and SIGNOFF PASS for the sixth pass's A0 database.
 
 Open:
 
