@@ -10,7 +10,7 @@ The picture is drawn from the sixth pass's final A0 database (`make floorplan-pi
 
 The base revision A0 is routed and streamed, and its database passes sign-off: `signoff run signoff/digne_lpm.toml` on the sixth pass's A0 ended `SIGNOFF PASS digne_lpm: 28 passed` (runs/backend_sixth_pass.rst). The closure of A0 is still open, for two reasons. First, the run was not the uninterrupted one from an empty folder: one clean clone was built through the main route at commit 0771db5, and its post-route round, last ECO, GDS, views and sign-off ran at commit 75d1c69 as the flow changed. Second, one own check misses. The 80 ps clock transition is missed by three clock buffers at SS (84.8 ps at worst, `signoff/pending`). Every other own check passes. The first sign-off run of this database failed only on a pending row left over from the fifth pass's transition miss, which no longer fails. Without that row the second run passed.
 
-The ECO revision B0 ran on that A0 database (`make eco`): 492 cells touched (1.16% against 4%), hold buffers 3.97% of the standard-cell area, the supply shapes unchanged, and its 873 changed nets routed clean with every other wire kept. Its own extraction reads setup +53.7 ps at SS and hold +4.9 ps at FF with 10 ps of uncertainty, but 25 scan-enable pins over 120 ps at SS (134.4 ps at worst), whose midpoint buffers the ECO judged on global-route estimates. B0 needs a second round on its own extraction and is not signed off (`signoff/pending`). Release 1.0 has not been made.
+The ECO revision B0 ran on that A0 database (`make eco`): 492 cells touched (1.16% against 4%), hold buffers 3.97% of the standard-cell area, the supply shapes unchanged, and its 873 changed nets routed clean with every other wire kept. Its own extraction reads setup +53.7 ps at SS and hold +4.9 ps at FF with 10 ps of uncertainty, but 25 scan-enable pins over 120 ps at SS (134.4 ps at worst), whose midpoint buffers the ECO judged on global-route estimates. B0 now has a second round on its own extraction, and is not signed off (`signoff/pending`). Release 1.0 has not been made.
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2), which the floorplan takes as fixed figures. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -46,7 +46,7 @@ Open:
 
 - A0's own clock transition check: three trim buffers in front of macro clock pins at 83.8 to 84.8 ps at SS. The trim now puts a BUFx8 there and the last ECO upsizes every clock driver over 66 ps on its own output (commit 8991240), which has not run yet;
 - no uninterrupted `make signoff` from an empty folder has been made at one commit, for A0 or for both revisions, and release 1.0 with its `--release` runs and the `v1.0` tag is not made;
-- B0: 25 scan-enable pins over 120 ps at SS after its detailed route; a second ECO round on B0's own extraction is still to be written, and B0's sign-off run on this database is recorded in runs/backend_sixth_pass.rst as far as it got;
+- B0: 25 scan-enable pins over 120 ps at SS after its first round's detailed route. The second round on B0's own extraction (commit 7d706cc) put 19 midpoint buffers on 15 nets in a trial on that database; its routed result and B0's sign-off are recorded in runs/backend_sixth_pass.rst as far as they got;
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
 - the repair's wire-load estimate for the nets that it changes;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
