@@ -319,3 +319,20 @@ at FF, and nine hold misses in func at FF (worst -3.7 ps), all with more than 90
   ``eco_power_grid`` passed (161,829 supply shapes in both). ``runs/eco_touched.txt`` lists the
   touched cells.
 
+B0's second round, trial
+------------------------
+
+``flow/final_eco.tcl`` with B0's constraints, a 110 ps target and the clock tree kept (commit
+7d706cc) ran in a scratch folder on the first round's B0 (``eco.odb`` and ``eco.spef`` taken as
+``eco_first``). Its repair took 3 minutes: 19 midpoint buffers on 15 nets (``net13733`` with 31
+slow loads up to 134.4 ps took four), no hold buffer, 34 nets to route, 511 cells touched in all
+(1.21%). Its detailed route, started beside B0's sign-off run, was killed by the kernel for memory
+18 minutes in, at 220 violations in its first pass (the router held 26.5 GB and the sign-off run
+had grown meanwhile). It has to run again alone.
+
+B0's sign-off run on the first round's database (``make signoff-b0``) passed ``frozen`` (ports,
+logic, clock tree, pins, pin order and outline kept from A0), ``slack`` in both modes at every
+corner with 10 ps of hold uncertainty, ``drc``, ``bench``, ``crossings``, ``coverage`` and
+``rtl``, and failed ``electrical``, as its extraction had shown: 25 pins over 120 ps at SS (worst
+``g_lane[2].u_lane.tag_q[2]$_DFF_P_/SE`` 134.4 ps), 20 at TT and 23 at FF.
+
