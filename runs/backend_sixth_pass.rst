@@ -334,5 +334,12 @@ B0's sign-off run on the first round's database (``make signoff-b0``) passed ``f
 logic, clock tree, pins, pin order and outline kept from A0), ``slack`` in both modes at every
 corner with 10 ps of hold uncertainty, ``drc``, ``bench``, ``crossings``, ``coverage`` and
 ``rtl``, and failed ``electrical``, as its extraction had shown: 25 pins over 120 ps at SS (worst
-``g_lane[2].u_lane.tag_q[2]$_DFF_P_/SE`` 134.4 ps), 20 at TT and 23 at FF.
+``g_lane[2].u_lane.tag_q[2]$_DFF_P_/SE`` 134.4 ps), 20 at TT and 23 at FF. It took 51 minutes and
+ended::
+
+   SIGNOFF FAIL digne_lpm_eco (not signed off): 28 passed; failed: electrical; not applicable:
+   antenna, rebuilt, levels, faults, record
+
+The ECO's own checks then passed (``views-b0``, ``eco-checks`` and its self-test, each self-test
+missing under its own key on its bad input).
 
