@@ -328,7 +328,12 @@ B0's second round, trial
 slow loads up to 134.4 ps took four), no hold buffer, 34 nets to route, 511 cells touched in all
 (1.21%). Its detailed route, started beside B0's sign-off run, was killed by the kernel for memory
 18 minutes in, at 220 violations in its first pass (the router held 26.5 GB and the sign-off run
-had grown meanwhile). It has to run again alone.
+had grown meanwhile). Started again alone once that run had ended, it routed clean in 29 min 26 s
+at 14 threads (256, 8, 4, then 0 violations, 29.0 GB at its peak). Its extraction, timed with
+B0's constraints at SS and FF, shows no pin over 120 ps (``report_check_types -max_slew
+-violators`` lists none), setup +53.6 ps at SS, hold +17.7 ps at SS and +4.8 ps at FF with 10 ps
+of uncertainty, and a worst clock pin of 65.8 ps. That database is in the scratch folder only; it
+was not streamed, given views or signed off, and TT was not timed.
 
 B0's sign-off run on the first round's database (``make signoff-b0``) passed ``frozen`` (ports,
 logic, clock tree, pins, pin order and outline kept from A0), ``slack`` in both modes at every

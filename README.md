@@ -46,7 +46,7 @@ Open:
 
 - A0's own clock transition check: three trim buffers in front of macro clock pins at 83.8 to 84.8 ps at SS. The trim now puts a BUFx8 there and the last ECO upsizes every clock driver over 66 ps on its own output (commit 8991240), which has not run yet;
 - no uninterrupted `make signoff` from an empty folder has been made at one commit, for A0 or for both revisions, and release 1.0 with its `--release` runs and the `v1.0` tag is not made;
-- B0: 25 scan-enable pins over 120 ps at SS after its first round's detailed route. The second round on B0's own extraction (commit 7d706cc) put 19 midpoint buffers on 15 nets in a trial on that database; B0's sign-off run of the first round ended SIGNOFF FAIL digne_lpm_eco with 28 checks passing (frozen, slack with 10 ps hold uncertainty, DRC and LVS among them) and `electrical` failing on those pins (25 at SS, 20 at TT, 23 at FF), and its own checks passed; the second round's routed result is recorded in runs/backend_sixth_pass.rst as far as it got;
+- B0: 25 scan-enable pins over 120 ps at SS after its first round's detailed route. The second round on B0's own extraction (commit 7d706cc) put 19 midpoint buffers on 15 nets in a trial on that database; B0's sign-off run of the first round ended SIGNOFF FAIL digne_lpm_eco with 28 checks passing (frozen, slack with 10 ps hold uncertainty, DRC and LVS among them) and `electrical` failing on those pins (25 at SS, 20 at TT, 23 at FF), and its own checks passed; the second round's trial then routed clean and its extraction shows no pin over 120 ps at SS or FF, setup +53.6 ps and hold +4.8 ps at FF, but it was not streamed or signed off (runs/backend_sixth_pass.rst);
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
 - the repair's wire-load estimate for the nets that it changes;
 - surviving mutants: `leaf_step` stuck at 1 (argued equivalent under the tree rules), quarantine entries 5 and 7 (not reachable with at most four valid entries), and lane 1's `cover_q` inverted while not loaded (its value is unused in idle and after a found route, so the mutant is equivalent);
