@@ -184,3 +184,4 @@ include flow/checks.mk
 include flow/views.mk
 include flow/eco.mk
 include flow/pictures.mk
+include flow/formal.mk
