@@ -153,7 +153,7 @@ model:
 bench:
 	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench gpl early fpcheck fpcheck-selftest
+ci: bench mutant-proofs mutant-proofs-selftest gpl early fpcheck fpcheck-selftest
 
 # SIGN-OFF
 # Both revisions from the RTL: A0's back end to GDS with its views, the sign-off command with its
