@@ -387,5 +387,15 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,588.3 um2
      - backend_sixth_pass.rst
+   * - uninterrupted make signoff, A0 part
+     - 4520e3b
+     - signoff run, SIGNOFF PASS, own checks pass (B0 part stopped)
+     - +55.1 ps
+     - 0
+     - +10.8 ps SS, +1.3 ps FF
+     - 
+     - passed
+     - 5,588.7 um2
+     - uninterrupted_run.rst
 
 Empty cells are figures that the stage does not produce.

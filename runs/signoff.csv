@@ -5,7 +5,7 @@ digne_lpm,bench_random_order_cycles_per_lookup,3.945
 digne_lpm,bench_reads_per_lookup,22.246
 digne_lpm,bench_workload_end_ns,258930
 digne_lpm,bench_workload_start_ns,240006
-digne_lpm,cell_area_um2,5588.28
+digne_lpm,cell_area_um2,5588.67
 digne_lpm,core_area_um2,86238.8
 digne_lpm,die_area_um2,88810.4
 digne_lpm,excepted_endpoints,324
@@ -13,11 +13,11 @@ digne_lpm,exceptions,18
 digne_lpm,hold_slack_ns,0.00126
 digne_lpm,max_delays_ns,1.1198
 digne_lpm,period_ns,1.1198
-digne_lpm,power_mw,71.9632
+digne_lpm,power_mw,71.9724
 digne_lpm,setup_slack_ns,0.055128
 digne_lpm,synth_cells,34131
 digne_lpm,timed_endpoints,20565
-digne_lpm,wire_length_um,529098
+digne_lpm,wire_length_um,529099
 digne_lpm_eco,bench_address_order_cycles_per_lookup,3.753
 digne_lpm_eco,bench_cycles_per_lookup,7.04
 digne_lpm_eco,bench_random_order_cycles_per_lookup,3.945
