@@ -185,9 +185,19 @@ every layer back. The router held 13.8 GB at a tenth of its first pass, before a
 and about 24 GB after it. Each ECO route costs two full passes over the die (about 12 minutes each
 here), however few nets it has, so the two ECO rounds spent 74 minutes on 168 nets.
 
-Two changes follow from this and are being measured on this run's databases: more of M2 and M3
-kept back at global route (0.60 on M2, 0.45 on M3, 0.25 on M4, 0.15 above, in place of 0.25
-everywhere), and the router's memory allocator. Neither is in the flow yet.
+Two changes follow from this, and trials of both were still running when this record was
+written. Neither is in the flow yet.
+
+* More of M2 and M3 kept back at global route (0.60 on M2, 0.45 on M3, 0.25 on M4, 0.15 above, in
+  place of 0.25 everywhere), from this run's clock-tree database. Its first global route used
+  25.4% of M2 and 25.5% of M3 with no overflow, for 595,443 um of wire against 593,627 um, and the
+  first repair pass started from -26.4 ps of setup at SS against -40.4 ps. Its detailed route has
+  not run yet.
+* The router with jemalloc in place of the C library's allocator, on the B0 second-round trial's
+  global-route database of the sixth pass (its glibc route is the baseline). The first pass found
+  the same 256 violations in 12 min 52 s against 14 min 5 s, and its memory peaked at 25.0 GB
+  against 28.0 GB but fell back to 5.2 GB after the pass, where the glibc route kept 24.9 GB. The
+  trial shared the cores with the global route above.
 
 B0's second-round trial at TT
 -----------------------------
