@@ -23,7 +23,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # A stage that fails leaves no output behind to pass for a finished one.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest bitcount trial model bench ci signoff signoff-a0 signoff-b0 clean FORCE
+.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest def-patches-selftest bitcount trial model bench ci signoff signoff-a0 signoff-b0 clean FORCE
 all: place
 
 # STAMPS
@@ -126,6 +126,20 @@ fpcheck-selftest: $(BUILD)/global_place.odb
 	  || { echo "fpcheck failed on the broken floorplan for another reason"; cat $(BUILD)/fpcheck_selftest.log; exit 1; }
 	@echo "fpcheck rejects the broken floorplan"
 
+# The patch reader of the ECO's held route (flow/def_patches.py) must give the written patches of a
+# small DEF and fail on a RECT with three coordinates and on a NETS section without its end.
+DEF_PATCHES = tests/cases/def_patches
+def-patches-selftest:
+	@mkdir -p build
+	$(PYTHON) flow/def_patches.py $(DEF_PATCHES)/good.def build/def_patches_good.txt
+	diff build/def_patches_good.txt $(DEF_PATCHES)/good.expected
+	@for bad in bad_rect bad_end; do \
+	  if $(PYTHON) flow/def_patches.py $(DEF_PATCHES)/$$bad.def build/def_patches_$$bad.txt > build/def_patches_$$bad.log 2>&1; then \
+	    echo "def_patches.py read $$bad.def"; exit 1; fi; \
+	  grep -q ValueError build/def_patches_$$bad.log || { cat build/def_patches_$$bad.log; exit 1; }; \
+	done
+	@echo "def_patches.py rejects both broken DEFs"
+
 bitcount:
 	@mkdir -p build/flow
 	LANES=$(LANES) $(YOSYS) -q -c scripts/bitcount.tcl > build/flow/bitcount.txt
@@ -153,26 +167,28 @@ model:
 bench:
 	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
-ci: bench mutant-proofs mutant-proofs-selftest gpl early fpcheck fpcheck-selftest
+ci: bench mutant-proofs mutant-proofs-selftest def-patches-selftest gpl early fpcheck fpcheck-selftest
 
 # SIGN-OFF
-# Both revisions from the RTL: A0's back end to GDS with its views, the sign-off command with its
-# figures recorded and the own checks, then B0's ECO on A0's database with its views, sign-off and
-# own checks. Each part runs to its end even after a miss, so that every miss is reported. The
-# sign-off runs come alone, so they take SIGNOFF_JOBS of the machine's 15 cores.
+# Both revisions from the RTL. A0's back end runs to GDS first. Then two branches run side by side
+# (make -j 2): A0's views, its sign-off run with the figures recorded and its own checks; and B0's
+# ECO on A0's final database with its views, sign-off run and own checks. Each branch runs to its
+# end after a miss in the other (-k), so that every miss is reported. The two sign-off runs take
+# turns on build/signoff.lock, since each peaks near 19.5 GB and both record into
+# runs/signoff.csv; A0's is ready first. SIGNOFF_JOBS is the sign-off command's job count.
 SIGNOFF_JOBS ?= 14
+SIGNOFF_LOCK = flock build/signoff.lock
 signoff:
-	$(MAKE) --no-print-directory signoff-a0; status=$$?; \
-	$(MAKE) --no-print-directory signoff-b0 || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory backend
+	$(MAKE) --no-print-directory -j 2 -k signoff-a0 signoff-b0
 
 signoff-a0: backend views-a0
-	$(SIGNOFF) run signoff/digne_lpm.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
+	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/digne_lpm.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-b0: eco views-b0
-	$(SIGNOFF) run signoff/digne_lpm_eco.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
+	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/digne_lpm_eco.toml -j $(SIGNOFF_JOBS) --record; status=$$?; \
 	$(PYTHON) scripts/own_checks.py --eco || status=1; \
 	exit $$status
 

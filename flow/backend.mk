@@ -47,23 +47,36 @@ $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 # what that round's own extraction shows. Each repairs, legalizes only its new and changed cells,
 # and routes in detail only the nets that those touch, with every other wire kept.
 ECO_SETTINGS = flow/route_eco_wires.tcl flow/guides.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(BACKEND_SETTINGS)
-DETAIL_SETTINGS = flow/eco_detail.tcl flow/eco_route.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+DETAIL_SETTINGS = flow/eco_detail.tcl flow/eco_route.tcl flow/def_patches.py flow/extract.tcl $(BACKEND_SETTINGS)
 
 # The detailed route of an ECO runs in a session of its own on the repair's global-route database
-# (flow/eco_detail.tcl). When the router stops on a pin without an access point (DRT-1231), the
-# recipe adds that pin to $(1)_blocked.txt and starts the session again; the script then takes the
-# wires off that pin's cell's signal nets too. Three stops end the stage with an error.
-# $(1) is the stage's name, $(2) extra environment.
+# (flow/eco_detail.tcl), which holds the kept wires as special wiring while the router draws the
+# changed nets (flow/eco_route.tcl). A session that ends without a clean route is started again on
+# the same database:
+# - the held route left violations on kept nets: their names are in $(1)_rerouted.txt, and the
+#   next session takes their wires off and routes them with the changed nets;
+# - the router stopped on a pin without an access point (DRT-1231): the recipe adds that pin to
+#   $(1)_blocked.txt, and the next session takes the wires off that pin's cell's signal nets;
+# - anything else: the next session runs with ECO_PLAIN_ROUTE=1, the route with every net free
+#   that this stage ran before the held route.
+# Five sessions at most; $(1) is the stage's name, $(2) extra environment.
 define eco_detail
-	cd $(dir $@) && rm -f $(1)_blocked.txt && for attempt in 1 2 3 4; do \
-	  if [ $$attempt = 4 ]; then echo "$(1): three detailed routes stopped on DRT-1231"; exit 1; fi; \
-	  FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_TO=$(1) $(2) \
-	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco_detail.tcl \
+	cd $(dir $@) && rm -f $(1)_blocked.txt $(1)_rerouted.txt && plain=0 && lock= && for attempt in 1 2 3 4 5 6; do \
+	  if [ $$attempt = 6 ]; then echo "$(1): five detailed-route sessions ended without a clean route"; exit 1; fi; \
+	  FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_TO=$(1) ECO_PLAIN_ROUTE=$$plain $(2) \
+	    $$lock $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco_detail.tcl \
 	    > $(1)_detail_$$attempt.log 2>&1 && break; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(1)_detail_$$attempt.log); \
-	  if [ -z "$$pin" ]; then tail -20 $(1)_detail_$$attempt.log; exit 1; fi; \
-	  echo "$(1): detailed route $$attempt stopped on DRT-1231 at $$pin; routed again with its cell's nets"; \
-	  printf "%s\n" "$$pin" >> $(1)_blocked.txt; \
+	  if grep -q '^held route: kept nets to route again:' $(1)_detail_$$attempt.log; then \
+	    echo "$(1): detailed route $$attempt: $$(grep '^held route: kept nets to route again:' $(1)_detail_$$attempt.log)"; \
+	  elif [ -n "$$pin" ]; then \
+	    echo "$(1): detailed route $$attempt stopped on DRT-1231 at $$pin; routed again with its cell's nets"; \
+	    printf "%s\n" "$$pin" >> $(1)_blocked.txt; \
+	  elif [ $$plain = 0 ]; then \
+	    echo "$(1): detailed route $$attempt ended:"; tail -3 $(1)_detail_$$attempt.log; \
+	    echo "$(1): routed again with every net free (ECO_PLAIN_ROUTE=1)"; plain=1; \
+	    lock="flock $(CURDIR)/build/signoff.lock"; \
+	  else tail -20 $(1)_detail_$$attempt.log; exit 1; fi; \
 	done; cp $(1)_detail_$$attempt.log $(1)_detail.log
 endef
 

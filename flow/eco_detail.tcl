@@ -43,6 +43,25 @@ if {[file exists $blocked_file]} {
   }
 }
 
+# Kept nets that an earlier session's held route left in violation (flow/eco_route.tcl) lose their
+# wires here and are routed with the changed nets.
+set rerouted_file $::env(FLOW_BUILD)/${eco_to}_rerouted.txt
+if {[file exists $rerouted_file]} {
+  set handle [open $rerouted_file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net to route again $name: no such net in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "kept net $name: wires taken off to route it again"
+    }
+  }
+}
+
 # The nets to route: every signal net with two pins or more and no wire.
 set unrouted 0
 foreach net [$block getNets] {

@@ -1,7 +1,7 @@
 # DETAILED ROUTE OF THE CHANGED NETS, EVERY OTHER WIRE KEPT
-# Sourced by the stages that repair a routed database (route_eco.tcl, final_eco.tcl), after
-# global_route -end_incremental and check_guides. The nets that lost their wires are routed; the
-# router keeps every other wire.
+# Sourced by the ECO's detailed-route session (eco_detail.tcl), after the repair stages' global_route
+# -end_incremental and check_guides. The nets that lost their wires are routed; every other wire
+# is kept.
 #
 # The clock tree's non-default rules come off every net first. With them, the router reads the
 # kept clock wires against the rules' wider spacing where they drop to the cell pins, beside the
@@ -11,7 +11,38 @@
 # rules the same trial started from 16 violations and ended at 0. Sign-off holds these nets to the
 # LEF's spacing, as does the router without the rules; the kept clock wires keep the widths and
 # spaces that they were drawn with.
+#
+# Kept wires held as special wiring. Given a routed database, the router works over the whole die
+# in its first two passes whatever the number of unrouted nets: on the uninterrupted run at
+# 4520e3b each ECO route took two passes of about 12 minutes at 14 threads and near 28 GB, for 39
+# to 130 nets. Here every net that keeps its wires is turned, for the route, into a special net
+# whose special wires are those wires, so that the router sees them as fixed metal and routes only
+# the changed nets; afterwards the nets are made regular again, with their wires and guides as
+# they were (held_route in runs/held_route.rst has the trials).
+#
+# The router cannot move a held wire. Where a kept wire crosses a pin of a changed cell, it would
+# have to: on that run's last-ECO database a hold buffer sat under an M2 wire of another net, and
+# one short stayed through 40 passes. So the route ends after 10 passes, and if violations are
+# left the session fails after writing the kept nets that they name to ${eco_to}_rerouted.txt; the
+# make recipe (eco_detail in flow/backend.mk) starts the session again, which takes those nets'
+# wires off and routes them with the changed nets. Two things were tried in place of that and
+# dropped. Freeing kept nets in the same session, with their wires, for the router to mend: the
+# 142 to 734 nets with M2 metal near the changed cells' pins took the first pass to 145 to 210
+# violations, against 54 with none freed, and a net freed after a first route stopped the router
+# with DRT-0218, since that route had stored pin access without the pins of the held nets; taking
+# the stored pin access of the masters off as well left a thousand pins without guides.
+#
+# The database's path iterator leaves out the router's patches (RECT), so they are read from a DEF
+# (flow/def_patches.py) and held too. The access points that earlier routes stored are taken off
+# before the route: with them in the database the router crashed while writing its own (in
+# io::Writer::updateDbAccessPoints).
+set ::eco_route_dir [file dirname [info script]]
+
 proc route_changed_nets {block drc_report} {
+  if {[info exists ::env(ECO_PLAIN_ROUTE)] && $::env(ECO_PLAIN_ROUTE)} {
+    plain_route $block $drc_report
+    return
+  }
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -20,13 +51,225 @@ proc route_changed_nets {block drc_report} {
     }
   }
   puts "non-default rules taken off $cleared nets"
+
+  set start [clock seconds]
+  set targets {}
+  set wired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL" && [[$net getWire] length] == 0} {
+      # An empty wire is no wire: the router draws the net.
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend targets $net
+      }
+    } else {
+      lappend wired $net
+    }
+  }
+  read_kept_shapes $block $wired
+  puts "held route: [llength $targets] nets to route, [llength $wired] kept, [expr {[clock seconds] - $start}] s"
+
+  hold_nets $wired
+  clear_access_points $block
+  detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+  release_nets $wired
+  set named [violation_nets $block $drc_report]
+  set violations [lindex $named 0]
+  puts "held route: $violations violations, [expr {[clock seconds] - $start}] s"
+  if {$violations == 0} {
+    check_kept_wires $wired
+    puts "detailed route: 0 violations"
+    return
+  }
+  set kept {}
+  foreach net [lindex $named 1] {
+    if {[$net getWire] ne "NULL" && $net ni $targets} {
+      lappend kept [$net getName]
+    }
+  }
+  if {[llength $kept]} {
+    set handle [open $::env(FLOW_BUILD)/$::env(ECO_TO)_rerouted.txt a]
+    puts $handle [join $kept "\n"]
+    close $handle
+    puts "held route: kept nets to route again: [join $kept { }]"
+  }
+  error "held route: $violations violations left ($drc_report)"
+}
+
+# The route as this stage ran it before the held route: every net free, 40 passes at most.
+proc plain_route {block drc_report} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
-  # The route must end clean: the report lists every violation that is left.
-  set report [open $drc_report]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
+  set violations [lindex [violation_nets $block $drc_report] 0]
   if {$violations > 0} {
     error "detailed route ended with $violations violations ($drc_report)"
   }
   puts "detailed route: 0 violations"
+}
+
+# Reads the shapes of every kept net's wires into ::kept_shapes(net): {layer x1 y1 x2 y2} for a
+# segment or patch, {via tech_via x y x1 y1 x2 y2} for a via. Patches come from a DEF.
+proc read_kept_shapes {block wired} {
+  array unset ::kept_shapes
+  array unset ::kept_prints
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net $wired {
+    set shapes {}
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            error "held route: a block via in the wires of [$net getName]"
+          }
+          lassign [$shape getViaXY] x y
+          lappend shapes [list via $via $x $y [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } else {
+          lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    set ::kept_shapes($net) $shapes
+    set ::kept_prints($net) [wire_print $net]
+  }
+
+  set def $::env(FLOW_BUILD)/eco_route_kept.def
+  set patch_file $::env(FLOW_BUILD)/eco_route_patches.txt
+  write_def $def
+  exec python3 [file join $::eco_route_dir def_patches.py] $def $patch_file
+  set tech [[ord::get_db] getTech]
+  set handle [open $patch_file]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    # Net names keep the database's backslashes, so the line is split on blanks, not read as a list.
+    lassign [regexp -all -inline {\S+} $line] name layer_name x1 y1 x2 y2
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![info exists ::kept_shapes($net)]} {
+      error "held route: a patch of $name, which is no kept net"
+    }
+    set layer [$tech findLayer $layer_name]
+    lappend ::kept_shapes($net) [list $layer $x1 $y1 $x2 $y2]
+    incr count
+  }
+  close $handle
+  file delete $def
+  puts "held route: kept wires read, $count patches"
+}
+
+# Turns each net into a special net whose special wires are its kept shapes; its guides are kept
+# aside, since the router reads a special net's guides as unconnected (DRT-0218).
+proc hold_nets {nets} {
+  array unset ::held_guides
+  foreach net $nets {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $::kept_shapes($net) {
+      if {[lindex $shape 0] eq "via"} {
+        odb::dbSBox_create $swire [lindex $shape 1] [lindex $shape 2] [lindex $shape 3] NONE
+      } else {
+        lassign $shape layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      odb::dbGuide_destroy $guide
+    }
+    set ::held_guides($net) $guides
+    $net setSpecial
+  }
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach guide $::held_guides($net) {
+      lassign $guide layer via_layer box congested to_term jumper
+      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $new setIsConnectedToTerm $to_term
+      $new setIsJumper $jumper
+    }
+  }
+  array unset ::held_guides
+}
+
+proc clear_access_points {block} {
+  set count 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr count
+  }
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  puts "held route: $count stored access points taken off"
+}
+
+# The violation count of a router report and the signal nets that its violations name.
+proc violation_nets {block drc_report} {
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set violations [regexp -all -line {^violation type:} $text]
+  set nets {}
+  foreach {all names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach src [regexp -all -inline {\S+} $names] {
+      if {![string match net:* $src]} continue
+      set net [$block findNet [string range $src 4 end]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      lappend nets $net
+    }
+  }
+  return [list $violations [lsort -unique $nets]]
+}
+
+# Every held net still has its wire as it was read: the same number of entries in its wire data,
+# of shapes and of wire length. The wire is not decoded after the route: on the uninterrupted
+# run's last-ECO database a second session's check that walked each held wire's paths crashed
+# (signal 11 in dbWirePathItr::begin) after a clean route, and an empty or lost wire must end the
+# session with an error instead.
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$wire length] == 0} {
+    return {}
+  }
+  return [list [$wire length] [$wire count] [$wire getLength]]
+}
+
+proc check_kept_wires {wired} {
+  set changed {}
+  set lost {}
+  foreach net $wired {
+    if {[llength [$net getSWires]] || [$net isSpecial]} {
+      error "held route: [$net getName] is still special after the route"
+    }
+    set print [wire_print $net]
+    if {$print eq {}} {
+      lappend lost [$net getName]
+    } elseif {$print ne $::kept_prints($net)} {
+      lappend changed [$net getName]
+    }
+  }
+  if {[llength $lost]} {
+    error "held route: [llength $lost] held nets lost their wires, [lrange $lost 0 4] among them"
+  }
+  puts "held route: [llength $wired] held nets checked by wire entries, shapes and length, [llength $changed] changed"
+  if {[llength $changed]} {
+    error "held route: [llength $changed] held nets have other wires after the route, [lrange $changed 0 4] among them"
+  }
 }
