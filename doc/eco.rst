@@ -49,7 +49,7 @@ exceptions checks with these files, and its effective SDC shows 10 ps of hold un
 Misses on A0
 ------------
 
-We measured A0's final database from the sixth pass (``final.odb`` with its extraction, via
+A0's final database was measured from the sixth pass (``final.odb`` with its extraction, via
 resistance included, flow of commit 75d1c69) against B0's constraints, with one corner's Liberty
 loaded in each OpenROAD session, in a scratch session outside the flow. The platform ships TT
 Liberty, so TT was measured too.
@@ -183,7 +183,7 @@ Hold buffers are 0.0729 um2 each. At B0's standard-cell area the 8% limit leaves
 Trial on the fifth pass's database
 ----------------------------------
 
-We ran ``flow/eco.tcl`` on the fifth pass's A0 final database at 3 threads, stopped after the
+``flow/eco.tcl`` ran on the fifth pass's A0 final database at 3 threads, stopped after the
 incremental global route (``ECO_STOP_BEFORE_ROUTE=1``). It took 7 min 43 s and 4.5 GB.
 
 .. list-table::
@@ -205,7 +205,7 @@ incremental global route (``ECO_STOP_BEFORE_ROUTE=1``). It took 7 min 43 s and 4
      - 3,051 cells, 222.42 of 5,481.29 um2, 4.06%
 
 The first round on global-route estimates buffered 20 more nets, and the next found nothing to
-mend. We then timed the trial's database as at the start, one corner a session with B0's
+mend. The trial's database was then timed as at the start, one corner a session with B0's
 constraints, on the merged file of the last round: global-route estimates for the changed nets
 and A0's extraction for the others.
 

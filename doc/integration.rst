@@ -3,7 +3,7 @@ Digne-LPM integration
 
 Digne-LPM reaches the chip as one hard block, ``digne_lpm``, of 332.586 x 267.03 um. The lookup dispatcher of the packet pipeline abuts its north edge. Twelve fakeram7_2048x39 macros stand in a row along the south edge, and the logic fills the band above them. Signals use M1 to M7, and the block's supply pins are its M7 straps (VDD and VSS, 0.544 um wide at 10.8 um pitch), so the level above reaches the block on M8 and M9 only.
 
-We deliver two revisions of the block. A0 is the base design and B0 the hold and transition ECO made on a copy of A0's routed database. The ports themselves are described in ``doc/interface.rst`` and the design in ``doc/plan.rst``.
+Two revisions of the block are delivered. A0 is the base design and B0 the hold and transition ECO made on a copy of A0's routed database. The ports themselves are described in ``doc/interface.rst`` and the design in ``doc/plan.rst``.
 
 Views
 -----
@@ -368,7 +368,7 @@ In operation both scan controls are held low and the scan ports carry nothing. I
 Power and IR drop
 -----------------
 
-The sixth pass's sign-off run on A0 found a static IR drop of 0.62% on VDD and 0.44% on VSS, with the supplies at the block's M7 pins and 3 mW for each macro at one access a cycle (the fifth pass's was 0.48% and 0.46%). These figures are estimates, because the macro has a typical-only model. The specification's limit is 2% per rail (Digne-LPM requirements, Targets). In the chip the block's drop adds to the drop of the level above, so the limit is shared between the two. We take 0.7% per rail for the block, which covers both passes, so the level above keeps 1.3% per rail from its bumps to the block's M7 pins. The margin inside the block's share is small, so a rise in the block's figure must be taken from the level above by agreement. B0's drop has not been measured.
+The sixth pass's sign-off run on A0 found a static IR drop of 0.62% on VDD and 0.44% on VSS, with the supplies at the block's M7 pins and 3 mW for each macro at one access a cycle (the fifth pass's was 0.48% and 0.46%). These figures are estimates, because the macro has a typical-only model. The specification's limit is 2% per rail (Digne-LPM requirements, Targets). In the chip the block's drop adds to the drop of the level above, so the limit is shared between the two. The block takes 0.7% per rail, which covers both passes, so the level above keeps 1.3% per rail from its bumps to the block's M7 pins. The margin inside the block's share is small, so a rise in the block's figure must be taken from the level above by agreement. B0's drop has not been measured.
 
 What the views leave out
 ------------------------

@@ -3,7 +3,7 @@ Digne-LPM plan
 
 Digne-LPM is one longest-prefix-match slice of the router's forwarding table. It holds up to 8,192 routes with 64-bit keys (IPv4 mapped into the upper 32 bits) as a path-compressed binary tree in four SRAM banks, answers lookups with a pool of search lanes at 893 MHz, and lets an update engine insert and delete routes while the lanes search. This note is the specification of the block: the data structure and its rules, the pipeline, clocking, test and the floorplan. The ports and registers are in the interface note.
 
-The block is one flat level, ``digne_lpm``. At about 48,000 cells and twelve macros a flat run fits the machine, and the loop between lanes and banks would cross any partition boundary that we could draw.
+The block is one flat level, ``digne_lpm``. At about 48,000 cells and twelve macros a flat run fits the machine, and the loop between lanes and banks would cross any partition boundary that could be drawn.
 
 Units
 -----
@@ -207,7 +207,7 @@ Clocks, resets and test
 * Every flip-flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each domain's reset comes from a two-flop synchronizer (``lpm_reset_sync``), bypassed to the pin in ``scan_mode``. A third synchronizer brings the fabric reset into the core domain for the register bridge.
 * A core reset empties the table (root, default route register, high-water counter, free list, quarantine) and drops lookups in flight and the command in progress without results. ``lookup_ready``, ``update_ready``, ``result_valid`` and ``response_valid`` are each gated by the synchronized core reset after their flops, so no handshake completes in a cycle in which the core is in reset.
 * The register bridge uses a request toggle from the AHB side and an acknowledge toggle from the core side, each through a two-flop synchronizer (``lpm_sync``), with the address, data and response held steady across the handshake. The synchronizers have no reset. While the core is in reset, or the fabric reset is seen in the core domain, the core side loads its acknowledge and its record of the last request from the synchronized request and acts on nothing, so an access raised before or during a reset is never replayed after it, and one raised during a core reset ends with ERROR. A fabric reset clears the AHB side and holds the request toggle low.
-* Register groups with a load enable are clocked through ``lpm_clock_gate``, a wrapper of the kit's ICG cell (ICGx1 from synthesis, sized before the clock tree) whose test enable is ``scan_en``. Synthesis gates any remaining enabled register the same way. We expect at least 80% of flip-flops to be gated.
+* Register groups with a load enable are clocked through ``lpm_clock_gate``, a wrapper of the kit's ICG cell (ICGx1 from synthesis, sized before the clock tree) whose test enable is ``scan_en``. Synthesis gates any remaining enabled register the same way. At least 80% of flip-flops are expected to be gated.
 * A clock gate sees its clock about 130 ps before the flops that it drives, and its enable needs about 75 ps of setup at SS, so a load that settles late in the cycle does not go to a gate. Such groups have a gate that opens for the whole window in which the load can come, and the load selects the data in front of each flop (attribute ``data_enable``, which synthesis leaves as a multiplexer). This applies to the lanes' slot registers and the request registers (window: lane idle or in stage C), the result register and its priority (window: any lane done), and the three groups loaded from a port handshake: the dispatcher's input register (window: ``lookup_ready``'s flop), the update engine's command register (window: idle) and the AHB address register (window: ``HREADYOUT``'s flop). No port path then ends on a clock gate.
 * State registers keep their RTL encoding in synthesis. The AHB port's state logic takes the reset as an input, and a one-hot recoding left power-up codes that no transition leaves.
 * Full scan in 12 chains. Chains 0 to 10 hold core flops, and chain 11 holds the fabric flops followed by core flops behind a lockup latch. The scan ports stand in the RTL with the outputs tied low until the chains are stitched after placement. A chain's first and last flops meet the scan ports, so they count among the port registers: each chain starts and ends on the flop nearest its end that is ungated or behind a gate of at most 34 flops, whose clocks arrive with the other port registers.

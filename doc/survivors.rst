@@ -1,7 +1,7 @@
 Digne-LPM surviving mutants
 ===========================
 
-The sign-off ``mutants`` check of the sixth pass catches 26 of its 30 mutants, which meets its bar. We looked at the four survivors against the RTL, the Digne-LPM plan and the Digne-LPM interface. None of them can change a port under legal stimulus, so no test was added for them.
+The sign-off ``mutants`` check of the sixth pass catches 26 of its 30 mutants, which meets its bar. The four survivors were read against the RTL, the Digne-LPM plan and the Digne-LPM interface. None of them can change a port under legal stimulus, so no test was added for them.
 
 Legal stimulus follows the valid and ready rules (Digne-LPM interface, section Handshakes) and may hold any sequence of lookups, commands, result and response stalls and resets of either domain. ``scan_en`` and ``scan_mode`` are held low, as the interface requires in operation (Digne-LPM interface, section Scan) and as the sign-off configuration holds them for the netlist. Line numbers below refer to the RTL at commit 4520e3b.
 
@@ -58,7 +58,7 @@ A direct miter of the two lanes under the same assumptions was left to ``abc pdr
 Quarantine occupancy
 --------------------
 
-After a core reset no more than four quarantine entries are ever valid. Entries are taken lowest free first (``lpm_alloc`` line 189), so only entries 0 to 3 are used, and ``pair_available`` is never the reason that a delete waits. We call a delete that makes entries a creating delete, and number them D1, D2 and so on. Finds, inserts and deletes that answer absent make no entries.
+After a core reset no more than four quarantine entries are ever valid. Entries are taken lowest free first (``lpm_alloc`` line 189), so only entries 0 to 3 are used, and ``pair_available`` is never the reason that a delete waits. A delete that makes entries is called a creating delete here, and number them D1, D2 and so on. Finds, inserts and deletes that answer absent make no entries.
 
 1. Every creating delete makes a visible write before its entries, since ``create`` is raised only in S_RELEASE and S_RELEASE_NODE (``lpm_update`` lines 863 to 875), after every write of the command. A route that is not its class's leaf is the cover of the next longer route of its class, so its sweep writes. A leaf either swaps a link or splices, and the default route clears its register in S_START.
 2. The first visible write of every insert or delete waits on ``barrier_hold`` (in S_START, S_PLACE, S_ROOT_SET, S_SWAP, S_SWEEP_WRITE and S_SPLICE), and the barrier mask is a new snapshot at every visible write (``expose``, ``lpm_alloc`` line 274). Entry masks and the barrier mask use the same snapshot and the same ageing (lines 81 and 84 to 93).

@@ -14,11 +14,11 @@
 #
 # Kept wires held as special wiring. Given a routed database, the router works over the whole die
 # in its first two passes whatever the number of unrouted nets: on the uninterrupted run at
-# 4520e3b each ECO route took two passes of about 12 minutes at 14 threads and near 28 GB, for 39
+# 4520e3b each ECO route took two passes of about 12 minutes at 14 threads and near 28 GB, for 38
 # to 130 nets. Here every net that keeps its wires is turned, for the route, into a special net
 # whose special wires are those wires, so that the router sees them as fixed metal and routes only
 # the changed nets; afterwards the nets are made regular again, with their wires and guides as
-# they were (held_route in runs/held_route.rst has the trials).
+# they were (runs/held_route.rst has the trials).
 #
 # The router cannot move a held wire. Where a kept wire crosses a pin of a changed cell, it would
 # have to: on that run's last-ECO database a hold buffer sat under an M2 wire of another net, and

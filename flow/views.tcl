@@ -30,7 +30,7 @@ foreach tag $vt_tags {
 
   # An ICG held open by scan_en passes no rising edge in OpenSTA, because the condition on its
   # falling arc disables the default arc. Sign-off reads a copy of the library without that
-  # condition, and so do we, so that the gated registers are clocked in shift as sign-off clocks
+  # condition, and so does this script, so that the gated registers are clocked in shift as sign-off clocks
   # them and at_mean_arrival picks the same register.
   set file asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   set channel [open $platform_dir/lib/NLDM/$file]

@@ -1,7 +1,7 @@
 Wire estimates against the routed extraction
 ============================================
 
-We compared the two parasitic estimates that the flow repairs on with the extraction of a routed
+This record compares the two parasitic estimates that the flow repairs on with the extraction of a routed
 database. The database is the fifth pass's main route (``route.odb``, flow of commit a2753b8)
 with its extraction ``route_vias.spef``. A scratch session at 4 threads read it once, timed it on
 the extraction, then on ``estimate_parasitics -placement`` and on ``estimate_parasitics

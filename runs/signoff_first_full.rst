@@ -1,7 +1,7 @@
 First full sign-off run
 =======================
 
-We ran ``signoff run signoff/digne_lpm.toml`` (all checks, both modes, 6 cores) on the first routed database and its GDS, the one recorded in backend_first_pass.rst (RTL and flow of commit 1b24639). It took 23 minutes and ended SIGNOFF FAIL: 20 checks passed and 9 failed. The RTL-level checks (bench, mutants, coverage) read the working tree while the RTL changes below were being made, so only the netlist and layout results of this run are used.
+``signoff run signoff/digne_lpm.toml`` (all checks, both modes, 6 cores) ran on the first routed database and its GDS, the one recorded in backend_first_pass.rst (RTL and flow of commit 1b24639). It took 23 minutes and ended SIGNOFF FAIL: 20 checks passed and 9 failed. The RTL-level checks (bench, mutants, coverage) read the working tree while the RTL changes below were being made, so only the netlist and layout results of this run are used.
 
 Passed: lock, size, design, equiv, crossings, coverage, lvs, bench, grid, rtl, placement, macros, parasitics, corners, constrained, exceptions, routing, drc, goals. The DRC and LVS passes are the first on this layout (LVS on ASAP7 traces metal and vias to the cell pins, with the macros as their LEF pins).
 

@@ -1,7 +1,7 @@
 Synthesis trial over LANES
 ==========================
 
-The requirements ask for about 48,000 standard-cell instances and accept 10 to 14 search lanes, so we synthesized the slice at LANES 10, 12 and 14 and took the count nearest 48,000 (Digne-LPM design review, DR-8). The runs are ``make trial``: ORFS synthesis with the project's synthesis script at the slow corner, LVT, RVT and SLVT cells, no adder map, ``-noabc`` and DFFHQx4 left out. Counts are instances of standard cells with the twelve macros left out.
+The requirements ask for about 48,000 standard-cell instances and accept 10 to 14 search lanes, so the slice was synthesized at LANES 10, 12 and 14 and took the count nearest 48,000 (Digne-LPM design review, DR-8). The runs are ``make trial``: ORFS synthesis with the project's synthesis script at the slow corner, LVT, RVT and SLVT cells, no adder map, ``-noabc`` and DFFHQx4 left out. Counts are instances of standard cells with the twelve macros left out.
 
 Results
 -------
@@ -48,7 +48,7 @@ The chip area includes the macros at their Liberty area (12 x 3,354 um2).
 Choice
 ------
 
-We chose LANES = 14. It gives 33,910 cells, 14,090 (29%) short of 48,000. The netlist and the RTL must agree on the lane count, so the Makefile takes LANES from the default parameter of ``digne_lpm``, which now reads 14.
+LANES = 14 was chosen. It gives 33,910 cells, 14,090 (29%) short of 48,000. The netlist and the RTL must agree on the lane count, so the Makefile takes LANES from the default parameter of ``digne_lpm``, which now reads 14.
 
 Gap to 48,000
 -------------

@@ -1,8 +1,8 @@
 Uninterrupted run at commit 4520e3b
 ===================================
 
-We started ``make signoff`` in a fresh clone of commit 4520e3b with an empty build folder, at
-00:48:18, and left it alone. A0's part (``make signoff-a0``: back end, views, sign-off run with
+``make signoff`` was started in a fresh clone of commit 4520e3b with an empty build folder, at
+00:48:18, and nothing else was started beside it. A0's part (``make signoff-a0``: back end, views, sign-off run with
 ``--record``, own checks) ran to its end at 05:51:50 and ended with ``SIGNOFF PASS digne_lpm: 28
 passed`` and every own check passing. The run's B0 part had started its first repair session when
 it was stopped at 05:51:57, because B0's two detailed routes and its sign-off run (about three
@@ -203,7 +203,7 @@ B0's second-round trial at TT
 -----------------------------
 
 The sixth pass's trial of B0's second round (``flow/final_eco.tcl`` on B0's own extraction,
-commit 7d706cc) had been timed at SS and FF only. We timed its database at TT and in shift mode
+commit 7d706cc) had been timed at SS and FF only. Its database was timed at TT and in shift mode
 too, with B0's constraints (10 ps of hold uncertainty), one corner a session:
 
 .. list-table::

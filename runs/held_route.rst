@@ -1,0 +1,92 @@
+Held route: ECO detailed routes that draw only the changed nets
+================================================================
+
+Why
+---
+
+On the uninterrupted run at 4520e3b (runs/uninterrupted_run.rst) each ECO detailed route cost two
+full passes of the router over the die, about 12 minutes each at 14 threads and near 28 GB,
+whatever the number of nets to route: the post-route round routed 130 nets in 25.1 min (after a
+first session stopped on DRT-1231), the last ECO 38 nets in 24.8 min. With B0's two rounds that
+makes four such routes after the main route, and the whole ``make signoff`` could not fit a
+session.
+
+What the stage does now (commit 6dcc5e6)
+----------------------------------------
+
+``flow/eco_route.tcl``, ``route_changed_nets``: every regular net that keeps its wires becomes a
+special net for the route, with its wire's segments and vias (read with the database's path
+iterator) and the router's patches (read from a DEF by ``flow/def_patches.py``, since the path
+iterator leaves them out) as special wires. The router then sees them as fixed metal and draws
+only the nets without wires. Their guides are kept aside during the route and put back after it;
+the stored access points of earlier routes are taken off first. The route ends after 10 passes.
+After it, the nets are made regular again and each kept wire is compared with what was read
+(entries of its wire data, shapes, length); a lost or changed wire ends the session with an
+error.
+
+A held wire cannot move. Where violations are left on kept nets, the session writes their names
+to ``<stage>_rerouted.txt`` and fails; the make recipe (``eco_detail`` in ``flow/backend.mk``)
+starts it again on the same global-route database, with those nets' wires taken off. Any other
+failure is followed by one session with ``ECO_PLAIN_ROUTE=1``, the route with every net free that
+the stage ran before (40 passes), which takes the sign-off lock since it peaks near 28 GB.
+
+Trials
+------
+
+All on the databases of the uninterrupted run at 4520e3b, in a scratch folder, at the commit's
+working tree before 6dcc5e6. None of these databases was streamed or signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets to route
+     - result
+   * - prototype in Python, last ECO's database, 4 threads
+     - 38
+     - first pass 44 violations in 2 min, 5.4 GB
+   * - held route, last ECO's database, session 1, 14 threads with other runs on the cores
+     - 38
+     - 1 violation left after 10 passes, about 7 min: a short on M2 between the held net
+       ``_25825_`` and ``hold_eco_5_net17495``, whose new hold buffer sits under that net's M2
+       wire
+   * - same, session 2 with ``_25825_`` freed
+     - 39
+     - 53 violations after the first pass, 0 at the end, route 257 s, peak 8.6 GB; the check of
+       the kept wires then crashed (signal 11 in ``dbWirePathItr::begin``)
+   * - held route, post-route round's database, session 1
+     - 130
+     - 161 violations after the first pass; not finished when the machine was replaced
+   * - baseline (uninterrupted run), last ECO
+     - 38
+     - 83 violations to 0 in 24.8 min, 27.8 GB
+
+After the crash the check was rewritten so that it no longer walks the wires after the route
+(it compares entry count, shape count and length), and an empty wire is taken for no wire. The
+rewritten check has not run on those databases: the machine that held them was replaced before
+the rerun. The first full use of the stage is the run of ``make signoff`` at 6dcc5e6.
+
+Dropped alternatives, each tried on the last ECO's database:
+
+* freeing the kept nets with M2 metal near a changed cell's pins in the same session, for the
+  router to mend: 142 to 734 freed nets took the first pass to 145 to 210 violations, against 54
+  with none freed;
+* freeing a kept net after a first route in the same session: the router stopped with DRT-0218,
+  since the first route had stored pin access without the pins of the held nets;
+* taking the masters' stored pin access off as well: about a thousand pins without guides;
+* ``detailed_route -no_pin_access``: an assertion stopped the router.
+
+Other trials on the same run's databases
+----------------------------------------
+
+* Per-layer global-route adjustments (0.60 on M2, 0.45 on M3, 0.25 on M4, 0.15 above, in place of
+  0.25 everywhere), from the clock-tree database, with jemalloc in the router and 14 threads: the
+  global route with its two repair passes took 28.5 min with other runs on the cores and ended at
+  -21.5 ps of setup at SS against +6.8 ps on the baseline (the hold repair of the first pass cost
+  setup); the detailed route's first pass found 9,088 violations against 13,319, in 27 min 7 s
+  with other runs on the cores (baseline 20.1 to 24.5 min). Not adopted, for the setup loss; the
+  trial's route did not end before the machine was replaced.
+* jemalloc in place of the C library's allocator in the router, B0 second-round trial of the sixth
+  pass: first pass 12 min 52 s against 14 min 5 s, peak 25.0 GB against 28.0 GB. Not adopted:
+  with the held route the ECO routes are small, and the main route's time did not change enough to
+  add a library to the tool list.
