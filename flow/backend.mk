@@ -53,19 +53,22 @@ DETAIL_SETTINGS = flow/eco_detail.tcl flow/eco_route.tcl flow/def_patches.py flo
 # (flow/eco_detail.tcl), which holds the kept wires as special wiring while the router draws the
 # changed nets (flow/eco_route.tcl). A session that ends without a clean route is started again on
 # the same database:
-# - the held route left violations on kept nets: their names are in $(1)_rerouted.txt, and the
-#   next session takes their wires off and routes them with the changed nets;
+# - the held route left violations on kept nets, or a few violations within reach of kept nets:
+#   their names are in $(1)_rerouted.txt, and the next session takes their wires off and routes
+#   them with the changed nets;
 # - the router stopped on a pin without an access point (DRT-1231): the recipe adds that pin to
 #   $(1)_blocked.txt, and the next session takes the wires off that pin's cell's signal nets;
 # - anything else: the next session runs with ECO_PLAIN_ROUTE=1, the route with every net free
 #   that this stage ran before the held route.
-# Five sessions at most; $(1) is the stage's name, $(2) extra environment.
+# Five sessions at most, each failed session's router report kept as $(1)_drc_N.rpt; $(1) is the
+# stage's name, $(2) extra environment.
 define eco_detail
-	cd $(dir $@) && rm -f $(1)_blocked.txt $(1)_rerouted.txt && plain=0 && lock= && for attempt in 1 2 3 4 5 6; do \
+	cd $(dir $@) && rm -f $(1)_blocked.txt $(1)_rerouted.txt $(1)_drc_*.rpt && plain=0 && lock= && for attempt in 1 2 3 4 5 6; do \
 	  if [ $$attempt = 6 ]; then echo "$(1): five detailed-route sessions ended without a clean route"; exit 1; fi; \
 	  FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_TO=$(1) ECO_PLAIN_ROUTE=$$plain $(2) \
 	    $$lock $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco_detail.tcl \
 	    > $(1)_detail_$$attempt.log 2>&1 && break; \
+	  if [ -f $(1)_drc.rpt ]; then cp $(1)_drc.rpt $(1)_drc_$$attempt.rpt; fi; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(1)_detail_$$attempt.log); \
 	  if grep -q '^held route: kept nets to route again:' $(1)_detail_$$attempt.log; then \
 	    echo "$(1): detailed route $$attempt: $$(grep '^held route: kept nets to route again:' $(1)_detail_$$attempt.log)"; \

@@ -23,7 +23,8 @@
 # The router cannot move a held wire. Where a kept wire crosses a pin of a changed cell, it would
 # have to: on that run's last-ECO database a hold buffer sat under an M2 wire of another net, and
 # one short stayed through 40 passes. So the route ends after 10 passes, and if violations are
-# left the session fails after writing the kept nets that they name to ${eco_to}_rerouted.txt; the
+# left the session fails after writing the kept nets that they name (or, where they name none and
+# are 20 or fewer, the kept nets within reach of them) to ${eco_to}_rerouted.txt; the
 # make recipe (eco_detail in flow/backend.mk) starts the session again, which takes those nets'
 # wires off and routes them with the changed nets. Two things were tried in place of that and
 # dropped. Freeing kept nets in the same session, with their wires, for the router to mend: the
@@ -31,6 +32,12 @@
 # violations, against 54 with none freed, and a net freed after a first route stopped the router
 # with DRT-0218, since that route had stored pin access without the pins of the held nets; taking
 # the stored pin access of the masters off as well left a thousand pins without guides.
+#
+# The router's writer replaces or empties the wires of the nets that it read, held ones included:
+# on the run at 6dcc5e6 a held net named in a short had no wire after the route, and in an earlier
+# trial the check of the kept wires crashed on a held net's wire. So each held net's wire is
+# detached from it for the route and attached again after it, which drops whatever the router
+# wrote there, and the check compares the wire and its entry and shape counts with those read.
 #
 # The database's path iterator leaves out the router's patches (RECT), so they are read from a DEF
 # (flow/def_patches.py) and held too. The access points that earlier routes stored are taken off
@@ -90,6 +97,9 @@ proc route_changed_nets {block drc_report} {
       lappend kept [$net getName]
     }
   }
+  if {[llength $kept] == 0 && $violations <= 20} {
+    set kept [nets_near_violations $block $drc_report $targets]
+  }
   if {[llength $kept]} {
     set handle [open $::env(FLOW_BUILD)/$::env(ECO_TO)_rerouted.txt a]
     puts $handle [join $kept "\n"]
@@ -119,6 +129,7 @@ proc plain_route {block drc_report} {
 proc read_kept_shapes {block wired} {
   array unset ::kept_shapes
   array unset ::kept_prints
+  array unset ::held_wires
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -188,16 +199,26 @@ proc hold_nets {nets} {
       odb::dbGuide_destroy $guide
     }
     set ::held_guides($net) $guides
+    # The wire itself is taken off the net for the route and put back after it: the router's
+    # writer replaces or empties the wires of the nets that it read, special ones included.
+    set ::held_wires($net) [$net getWire]
+    $::held_wires($net) detach
     $net setSpecial
   }
 }
 
 proc release_nets {nets} {
+  set written 0
   foreach net $nets {
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
     $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      incr written
+    }
+    # attach takes off any wire that the router gave the net
+    $::held_wires($net) attach $net
     foreach guide $::held_guides($net) {
       lassign $guide layer via_layer box congested to_term jumper
       set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
@@ -206,6 +227,7 @@ proc release_nets {nets} {
     }
   }
   array unset ::held_guides
+  puts "held route: [llength $nets] held nets given their wires back, $written of them had a wire from the router"
 }
 
 proc clear_access_points {block} {
@@ -218,6 +240,70 @@ proc clear_access_points {block} {
     $iterm clearPrefAccessPoints
   }
   puts "held route: $count stored access points taken off"
+}
+
+# Kept nets within reach of violations that name no kept net (a changed net against a supply rail
+# or a cell's pin, where the held wires around leave it no way in): the signal nets, clocks
+# excepted, of every cell that a violation's box touches, and every kept net with a shape in that
+# box grown by 0.1 um on any layer. On the run at 6dcc5e6 the post-route round's held route ended
+# with 4 shorts on M2 that named only changed nets and supplies, and the stage fell back to the
+# route with every net free.
+proc nets_near_violations {block drc_report targets} {
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round(0.1 * $dbu)}]
+  set boxes {}
+  foreach {all x1 y1 x2 y2} [regexp -all -inline -line \
+      {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend boxes [list [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+      [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+  }
+  if {[llength $boxes] == 0} {
+    error "held route: no violation box read from $drc_report"
+  }
+  set near {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach b $boxes {
+      lassign $b x1 y1 x2 y2
+      if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend near $net
+      }
+    }
+  }
+  foreach net [array names ::kept_shapes] {
+    foreach shape $::kept_shapes($net) {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - - - - sx1 sy1 sx2 sy2
+      } else {
+        lassign $shape - sx1 sy1 sx2 sy2
+      }
+      set hit 0
+      foreach b $boxes {
+        lassign $b x1 y1 x2 y2
+        if {$sx2 < $x1 || $sx1 > $x2 || $sy2 < $y1 || $sy1 > $y2} continue
+        set hit 1
+        break
+      }
+      if {$hit} {
+        lappend near $net
+        break
+      }
+    }
+  }
+  set names {}
+  foreach net [lsort -unique $near] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getWire] eq "NULL" || $net in $targets} continue
+    lappend names [$net getName]
+  }
+  puts "held route: [llength $boxes] violations name no kept net; kept nets within reach: [llength $names]"
+  return $names
 }
 
 # The violation count of a router report and the signal nets that its violations name.
@@ -238,17 +324,15 @@ proc violation_nets {block drc_report} {
   return [list $violations [lsort -unique $nets]]
 }
 
-# Every held net still has its wire as it was read: the same number of entries in its wire data,
-# of shapes and of wire length. The wire is not decoded after the route: on the uninterrupted
-# run's last-ECO database a second session's check that walked each held wire's paths crashed
-# (signal 11 in dbWirePathItr::begin) after a clean route, and an empty or lost wire must end the
-# session with an error instead.
+# Every held net has its own wire back, with the entries and shapes that it was read with. The wire
+# is not decoded after the route: an empty or lost wire must end the session with an error, not
+# crash it as a path walk did in an earlier trial (signal 11 in dbWirePathItr::begin).
 proc wire_print {net} {
   set wire [$net getWire]
   if {$wire eq "NULL" || [$wire length] == 0} {
     return {}
   }
-  return [list [$wire length] [$wire count] [$wire getLength]]
+  return [list [$wire length] [$wire count]]
 }
 
 proc check_kept_wires {wired} {
@@ -259,7 +343,7 @@ proc check_kept_wires {wired} {
       error "held route: [$net getName] is still special after the route"
     }
     set print [wire_print $net]
-    if {$print eq {}} {
+    if {$print eq {} || [$net getWire] ne $::held_wires($net)} {
       lappend lost [$net getName]
     } elseif {$print ne $::kept_prints($net)} {
       lappend changed [$net getName]
@@ -268,7 +352,7 @@ proc check_kept_wires {wired} {
   if {[llength $lost]} {
     error "held route: [llength $lost] held nets lost their wires, [lrange $lost 0 4] among them"
   }
-  puts "held route: [llength $wired] held nets checked by wire entries, shapes and length, [llength $changed] changed"
+  puts "held route: [llength $wired] held nets checked by wire, entries and shapes, [llength $changed] changed"
   if {[llength $changed]} {
     error "held route: [llength $changed] held nets have other wires after the route, [lrange $changed 0 4] among them"
   }

@@ -61,10 +61,47 @@ working tree before 6dcc5e6. None of these databases was streamed or signed off.
      - 38
      - 83 violations to 0 in 24.8 min, 27.8 GB
 
-After the crash the check was rewritten so that it no longer walks the wires after the route
+On the run of ``make signoff`` at 6dcc5e6 the held route ran in both A0 rounds and fell back both
+times. The post-route round's first session (130 nets, 161 violations after the first pass)
+ended after 10 passes with 4 shorts on M2, which named no kept net that still had a wire; the
+fallback session stopped on DRT-1231 at ``g_lane\[5\].u_lane.key_q\[32\]$_DFF_P_/SE``, as on
+the uninterrupted run, and the third routed clean. The last ECO's first session (38 nets) ended
+with the short between ``_25825_`` and ``hold_eco_5_net17495`` again, in 138 s, but did not name
+``_25825_``, and the stage fell back to the route with every net free. The held sessions peaked at
+17.4 GB at 14 threads.
+
+The reason: the router's writer takes the wires off the nets that it read, held ones included,
+so after the route ``_25825_`` had no wire and was not listed. Since then (the commit after
+f0c571c) each held net's wire is detached from the net for the route and attached again after
+it. On a copy of that run's last-ECO global-route database at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+     - wall time, peak
+   * - 1, 38 nets
+     - 54 violations after the first pass, 1 left after 10 (the same short); ``_25825_`` listed
+     - 11 min, 12.2 GB
+   * - 2, 39 nets (``_25825_`` freed)
+     - 53 violations after the first pass, 0 after the second; 43,019 held nets given their
+       wires back, none changed; antenna check, fill and extraction to the end
+     - 11 min 19 s, 12.2 GB
+
+Its timing against the run's own last ECO (route with every net free): setup +53.4 ps at SS and
++281.6 ps at FF on both; hold +9.7 ps at SS and +0.7 ps at FF against +10.8 ps and +1.3 ps (a
+clock trim buffer's new net drawn a little differently). Neither database of this trial was
+streamed or signed off.
+
+Where a session's violations name no kept net and are 20 or fewer, it now lists the kept nets
+within reach of them instead (signal nets of the cells under a violation, and kept nets with a
+shape within 0.1 um of it). This has not run yet.
+
+After the earlier crash the check was rewritten so that it no longer walks the wires after the route
 (it compares entry count, shape count and length), and an empty wire is taken for no wire. The
 rewritten check has not run on those databases: the machine that held them was replaced before
-the rerun. The first full use of the stage is the run of ``make signoff`` at 6dcc5e6.
+the rerun.
 
 Dropped alternatives, each tried on the last ECO's database:
 
