@@ -175,7 +175,8 @@ ci: bench mutant-proofs mutant-proofs-selftest def-patches-selftest gpl early fp
 # ECO on A0's final database with its views, sign-off run and own checks. Each branch runs to its
 # end after a miss in the other (-k), so that every miss is reported. The two sign-off runs take
 # turns on build/signoff.lock, since each peaks near 19.5 GB and both record into
-# runs/signoff.csv; A0's is ready first. SIGNOFF_JOBS is the sign-off command's job count.
+# runs/signoff.csv; A0's is ready first. B0's detailed routes take the same lock (eco_detail in
+# flow/backend.mk). SIGNOFF_JOBS is the sign-off command's job count.
 SIGNOFF_JOBS ?= 14
 SIGNOFF_LOCK = flock build/signoff.lock
 signoff:

@@ -60,13 +60,17 @@ DETAIL_SETTINGS = flow/eco_detail.tcl flow/eco_route.tcl flow/def_patches.py flo
 #   $(1)_blocked.txt, and the next session takes the wires off that pin's cell's signal nets;
 # - anything else: the next session runs with ECO_PLAIN_ROUTE=1, the route with every net free
 #   that this stage ran before the held route.
+# Every session takes the sign-off runs' lock (build/signoff.lock), since make signoff runs B0's
+# ECO beside A0's sign-off run (19.5 GB): a route with every net free peaks near 28 GB, and on the
+# run at 6dcc5e6 the held route of B0's first round (911 nets) grew past 30 GB beside A0's
+# sign-off run and the kernel stopped it for want of memory.
 # Five sessions at most, each failed session's router report kept as $(1)_drc_N.rpt; $(1) is the
 # stage's name, $(2) extra environment.
 define eco_detail
-	cd $(dir $@) && rm -f $(1)_blocked.txt $(1)_rerouted.txt $(1)_drc_*.rpt && plain=0 && lock= && for attempt in 1 2 3 4 5 6; do \
+	cd $(dir $@) && rm -f $(1)_blocked.txt $(1)_rerouted.txt $(1)_drc_*.rpt && plain=0 && for attempt in 1 2 3 4 5 6; do \
 	  if [ $$attempt = 6 ]; then echo "$(1): five detailed-route sessions ended without a clean route"; exit 1; fi; \
 	  FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_TO=$(1) ECO_PLAIN_ROUTE=$$plain $(2) \
-	    $$lock $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco_detail.tcl \
+	    flock $(CURDIR)/build/signoff.lock $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco_detail.tcl \
 	    > $(1)_detail_$$attempt.log 2>&1 && break; \
 	  if [ -f $(1)_drc.rpt ]; then cp $(1)_drc.rpt $(1)_drc_$$attempt.rpt; fi; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(1)_detail_$$attempt.log); \
@@ -78,7 +82,6 @@ define eco_detail
 	  elif [ $$plain = 0 ]; then \
 	    echo "$(1): detailed route $$attempt ended:"; tail -3 $(1)_detail_$$attempt.log; \
 	    echo "$(1): routed again with every net free (ECO_PLAIN_ROUTE=1)"; plain=1; \
-	    lock="flock $(CURDIR)/build/signoff.lock"; \
 	  else tail -20 $(1)_detail_$$attempt.log; exit 1; fi; \
 	done; cp $(1)_detail_$$attempt.log $(1)_detail.log
 endef
