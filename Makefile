@@ -29,9 +29,13 @@ all: place
 # STAMPS
 # A stage is redone when the content of its inputs changes. Its stamp holds the hash of those
 # inputs and is rewritten only when the hash differs, so file dates alone never start a stage.
+# The built files that a stamp hashes are also its prerequisites, and a missing input stops the
+# stamp: on the run at 6dcc5e6, under make -j 2, B0's stamps were hashed while the databases that
+# they name were still being built, so a later make found them changed and built B0 again.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@sha256sum $(1) > $@.files || { rm -f $@.files; echo "$@: an input is missing"; exit 1; }
+	@{ cat $@.files; echo "$(2)"; } | sha256sum > $@.new && rm $@.files
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -67,32 +71,32 @@ define openroad_stage
 	  || { tail -20 $(1).log; exit 1; }
 endef
 
-$(BUILD)/floorplan.sha256: FORCE
+$(BUILD)/floorplan.sha256: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS))
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.sha256
 	$(call openroad_stage,floorplan)
 
-$(BUILD)/pins.sha256: FORCE
+$(BUILD)/pins.sha256: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb flow/pins.tcl flow/pins.txt $(SETTINGS))
 $(BUILD)/pins.odb: $(BUILD)/floorplan.odb $(BUILD)/pins.sha256
 	$(call openroad_stage,pins)
 
-$(BUILD)/taps.sha256: FORCE
+$(BUILD)/taps.sha256: $(BUILD)/pins.odb FORCE
 	$(call stamp,$(BUILD)/pins.odb flow/taps.tcl $(SETTINGS))
 $(BUILD)/taps.odb: $(BUILD)/pins.odb $(BUILD)/taps.sha256
 	$(call openroad_stage,taps)
 
-$(BUILD)/grid.sha256: FORCE
+$(BUILD)/grid.sha256: $(BUILD)/taps.odb FORCE
 	$(call stamp,$(BUILD)/taps.odb flow/grid.tcl flow/checks.tcl $(SETTINGS))
 $(BUILD)/grid.odb: $(BUILD)/taps.odb $(BUILD)/grid.sha256
 	$(call openroad_stage,grid)
 
-$(BUILD)/global_place.sha256: FORCE
+$(BUILD)/global_place.sha256: $(BUILD)/grid.odb FORCE
 	$(call stamp,$(BUILD)/grid.odb flow/global_place.tcl flow/read_constraints.tcl flow/checks.tcl $(CONSTRAINTS) $(SETTINGS))
 $(BUILD)/global_place.odb: $(BUILD)/grid.odb $(BUILD)/global_place.sha256
 	$(call openroad_stage,global_place)
 
-$(BUILD)/placed.sha256: FORCE
+$(BUILD)/placed.sha256: $(BUILD)/global_place.odb FORCE
 	$(call stamp,$(BUILD)/global_place.odb flow/place.tcl flow/timing_report.tcl flow/read_constraints.tcl flow/checks.tcl $(CONSTRAINTS) $(SETTINGS))
 $(BUILD)/placed.odb: $(BUILD)/global_place.odb $(BUILD)/placed.sha256
 	$(call openroad_stage,place)

@@ -9,7 +9,7 @@ ECO_SCRIPTS = flow/eco.tcl flow/guides.tcl flow/clock_tree.tcl \
 
 .PHONY: eco eco-checks eco-checks-selftest
 
-$(ECO)/eco.sha256: FORCE
+$(ECO)/eco.sha256: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS) $(ECO_SCRIPTS))
 
 # The repair and its incremental global route, then the detailed route of the changed nets in a
@@ -26,18 +26,18 @@ $(ECO)/eco_first_global.odb: $(ECO_INPUTS) $(ECO)/eco.sha256
 	  ECO_ODB=$(CURDIR)/$(BACKEND)/final.odb ECO_SPEF=$(CURDIR)/$(BACKEND)/final.spef \
 	  $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco.tcl > eco.log 2>&1 \
 	  || { tail -20 eco.log; exit 1; }
-$(ECO)/eco_first_detail.sha256: FORCE
+$(ECO)/eco_first_detail.sha256: $(ECO)/eco_first_global.odb FORCE
 	$(call stamp,$(ECO)/eco_first_global.odb constraints/digne_lpm_eco_func.sdc $(DETAIL_SETTINGS))
 $(ECO)/eco_first.odb: $(ECO)/eco_first_global.odb $(ECO)/eco_first_detail.sha256
 	$(call eco_detail,eco_first,ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc)
 $(ECO)/eco_first.spef: $(ECO)/eco_first.odb
 
-$(ECO)/eco_second.sha256: FORCE
+$(ECO)/eco_second.sha256: $(ECO)/eco_first.odb $(ECO)/eco_first.spef FORCE
 	$(call stamp,$(ECO)/eco_first.odb $(ECO)/eco_first.spef flow/final_eco.tcl constraints/digne_lpm_eco_func.sdc $(ECO_SETTINGS))
 $(ECO)/eco_global.odb: $(ECO)/eco_first.odb $(ECO)/eco_first.spef $(ECO)/eco_second.sha256
 	cd $(ECO) && $(B0_ROUND2) $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/final_eco.tcl \
 	  > eco_second.log 2>&1 || { tail -20 eco_second.log; exit 1; }
-$(ECO)/eco_detail.sha256: FORCE
+$(ECO)/eco_detail.sha256: $(ECO)/eco_global.odb FORCE
 	$(call stamp,$(ECO)/eco_global.odb constraints/digne_lpm_eco_func.sdc $(DETAIL_SETTINGS))
 $(ECO)/eco.odb: $(ECO)/eco_global.odb $(ECO)/eco_detail.sha256
 	$(call eco_detail,eco,ECO_VIEWS=1 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc)

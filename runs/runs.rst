@@ -397,5 +397,25 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,588.7 um2
      - uninterrupted_run.rst
+   * - make signoff, A0 and B0 (stopped at B0's own checks)
+     - 6dcc5e6
+     - A0: SIGNOFF PASS, own checks pass, --release PASS; B0: SIGNOFF PASS, own checks pass by hand
+     - +55.1 ps A0, +54.2 ps B0
+     - 0
+     - A0 +10.8 ps SS, +1.3 ps FF; B0 +17.7 ps SS, +4.8 ps FF with 10 ps
+     - 
+     - passed
+     - 5,588.7 um2 A0, 5,641.8 um2 B0
+     - release_run.rst
+   * - held route trial, last ECO's database of the run at 6dcc5e6
+     - 7716082
+     - detailed route, two held sessions
+     - +53.4 ps
+     - 0
+     - +9.7 ps SS, +0.7 ps FF
+     - 
+     - 0 router violations
+     - 
+     - held_route.rst
 
 Empty cells are figures that the stage does not produce.

@@ -24,16 +24,16 @@ digne_lpm_eco,bench_random_order_cycles_per_lookup,3.945
 digne_lpm_eco,bench_reads_per_lookup,22.246
 digne_lpm_eco,bench_workload_end_ns,258930
 digne_lpm_eco,bench_workload_start_ns,240006
-digne_lpm_eco,cell_area_um2,5638.67
+digne_lpm_eco,cell_area_um2,5641.83
 digne_lpm_eco,core_area_um2,86238.8
 digne_lpm_eco,die_area_um2,88810.4
 digne_lpm_eco,excepted_endpoints,324
 digne_lpm_eco,exceptions,18
-digne_lpm_eco,hold_slack_ns,0.004911
+digne_lpm_eco,hold_slack_ns,0.004801
 digne_lpm_eco,max_delays_ns,1.1198
 digne_lpm_eco,period_ns,1.1198
-digne_lpm_eco,power_mw,71.9761
-digne_lpm_eco,setup_slack_ns,0.054034
+digne_lpm_eco,power_mw,71.9864
+digne_lpm_eco,setup_slack_ns,0.054166
 digne_lpm_eco,synth_cells,34131
 digne_lpm_eco,timed_endpoints,20565
-digne_lpm_eco,wire_length_um,531070
+digne_lpm_eco,wire_length_um,531213

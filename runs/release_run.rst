@@ -1,0 +1,177 @@
+Release run: make signoff at 6dcc5e6
+====================================
+
+``make signoff`` ran in a fresh clone of commit 6dcc5e6 with an empty build folder on a newly
+laid machine (15 cores, 47 GB), from 08:54:53. Both sign-off runs passed, but the run was stopped at
+13:20:17 (4 h 25 min), during B0's own checks, and so it is not the release run (below). Nothing else ran
+beside it but the scratch trial of the held route in runs/held_route.rst (4 threads, 11:00 to
+11:22, stopped by a watchdog if free memory fell under 6 GB; it was not stopped) and, from
+12:45:43, ``signoff run signoff/digne_lpm.toml --release``. The stages ran at ``THREADS=8``, the
+routes and repairs at ``ECO_THREADS=14``, the sign-off runs at ``SIGNOFF_JOBS=14``.
+
+Verdicts::
+
+   SIGNOFF PASS digne_lpm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS digne_lpm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   own checks passed or open              (A0, every check and self-test passing, signoff/pending empty)
+
+Stage times
+-----------
+
+Read from the times of each stage's output files in the build folder; minutes from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ends at
+     - wall time
+     - notes
+   * - synthesis, floorplan, pins, taps, grid
+     - 0.9
+     - 0.9 min
+     - 34,131 cells
+   * - global placement, placement with repair
+     - 7.2
+     - 6.3 min
+     -
+   * - scan, clock tree with repair
+     - 16.0
+     - 8.8 min
+     -
+   * - main route (global route, two repair passes, detailed route, fill, extraction)
+     - 73.1
+     - 57.1 min
+     - detailed route 33.5 min at 14 threads, 13,319 violations after its first pass, then 0;
+       peak 29.4 GB
+   * - post-route round: repair
+     - 76.4
+     - 3.3 min
+     - 130 nets without wires
+   * - post-route round: detailed route
+     - 104.6
+     - 28.2 min
+     - held route 5.8 min, 161 violations to 4 shorts on M2 that named no kept net with a wire
+       (see below); full route stopped on DRT-1231 at ``g_lane\[5\].u_lane.key_q\[32\]$_DFF_P_/SE``
+       after 3.0 min; full route with that flop's nets freed, 0 violations
+   * - last ECO: repair
+     - 108.0
+     - 3.4 min
+     - 38 nets without wires
+   * - last ECO: detailed route
+     - 131.8
+     - 23.8 min
+     - held route 2.5 min, one short left (``_25825_`` against a new hold buffer's net), not
+       named; full route, 83 violations to 0
+   * - finish, GDS, layout picture, scan shift simulation
+     - 134.0
+     - 2.2 min
+     -
+   * - A0 views
+     - 138.4
+     - 4.4 min
+     -
+   * - A0 sign-off run (beside B0's first round)
+     - 174.8
+     - 36.4 min
+     - SIGNOFF PASS digne_lpm, 28 passed
+   * - A0 own checks
+     - 181.6
+     - 6.8 min
+     - every check and self-test passes
+   * - B0 first round: repair on A0's extraction
+     - 142.2
+     - 10.1 min
+     - 488 cells touched, 911 nets without wires
+   * - B0 first round: detailed route
+     - 195.1
+     - 52.9 min
+     - held route stopped by the kernel for want of memory after 18.4 min (over 30 GB beside
+       A0's sign-off run); the full route waited on the sign-off lock until A0's sign-off run had
+       ended (174.8), then its detailed route took 15.1 min to 0 violations, peak 27.4 GB
+   * - B0 second round: repair on B0's extraction
+     - 198.8
+     - 3.7 min
+     - 4 transition buffers; 492 cells touched in all (1.16% of 42,368, budget 1,694)
+   * - B0 second round: detailed route
+     - 223.1
+     - 24.3 min
+     - held route 4.9 min, 3 shorts on M2 against kept nets, not named; full route, 0
+       violations
+   * - B0 GDS, touched list, views
+     - 229.0
+     - 5.9 min
+     -
+   * - B0 sign-off run
+     - 259.4
+     - 30.4 min
+     - SIGNOFF PASS digne_lpm_eco, 29 passed
+   * - B0 own checks
+     - 265.4
+     - stopped
+     - ``make views-b0`` began to build B0 again (below)
+
+The machine ran the same flow as the uninterrupted run at 4520e3b up to A0's sign-off
+(runs/uninterrupted_run.rst), at the same thread counts, and gave the same A0: every figure in
+``runs/signoff.csv`` came out equal, and so did the own checks' (worst clock pin 66.9 ps at SS,
+core-clock spread 100.2 ps at SS). It was faster: the main route's detailed route took 33.5 min
+against 1 h 21 min with other runs sharing the cores.
+
+The held route in this run
+--------------------------
+
+The commit's held route did not save time: every held session fell back to the route with every
+net free. In each, the few violations left after 10 passes were shorts between a changed net and
+a kept one, but the router's writer had taken the kept net's wire off, so the session named no
+kept net to free and the recipe fell back. The fix (each held net's wire detached for the route
+and attached after it) came after this run, with its trial in runs/held_route.rst; so did the
+sign-off lock on every ECO route, after B0's first held route (911 nets) was stopped by the kernel
+beside A0's sign-off run. The fallback is the flow's own path, so the run went on without a stop.
+
+Why the run was stopped
+-----------------------
+
+B0's own checks (``scripts/own_checks.py --eco``) call ``make views-b0``, ``make eco-checks`` and
+``make eco-checks-selftest``. The first of these started B0's first detailed route again. Under
+``make -j 2`` the stamp rules of B0's stages (``eco_first_detail.sha256`` and the two after it)
+had run beside the stages that write the databases which those stamps hash, so they hashed
+missing or unfinished files; the stamp's ``sha256sum`` failure did not stop it. The later make read
+the stamps as changed, rewrote them at 259.4 min and began to rebuild. The rebuild was stopped
+before it had written a database (``eco_first.odb`` and ``eco.odb`` kept their times from 195.1
+and 223.1 min), and with it the run (``make signoff`` exit 2).
+
+Since then every stamp takes the built files that it hashes as prerequisites, and a stamp whose
+input is missing stops with an error (seen failing on a missing file).
+
+Then, on the same build and by hand, with B0's databases held as they were (``make -o``
+through ``scripts/own_checks.py --eco --make``):
+
+::
+
+   views: build/views/b0, 11 files, all 314 port bits of the netlist in both timing models, 4 SDC files without source lines or at_mean_arrival
+   eco_touched: passed (511 of 42368 standard cells touched, 1.21%)
+   eco_hold_area: passed (3074 hold buffers, 224.09 of 5641.83 um2 of standard cells, 3.97%)
+   eco_power_grid: passed (161829 supply shapes in the base revision, 161829 in the ECO)
+   PASS  eco-checks-selftest
+   own checks passed or open
+
+and the clock checks of ``scripts/clock_checks.tcl`` on B0's database and extraction::
+
+   clock_transition: passed (worst 65.8 ps at ss on g_lane[5].u_lane.key_q[13]$_DFF_P_/CLK, worst 55.0 ps at ff ...)
+   clock_skew: passed (spread core_clk 99.8 ps at ss, core_clk 70.0 ps at ff, fabric_clk 23.2 ps at ss, fabric_clk 14.5 ps at ff)
+   macro_clock_offset: passed (12 macros, -25.0 to +12.3 ps at ss, -15.9 to +14.7 ps at ff)
+
+B0's sign-off figures (report of the run)::
+
+   setup/func/SS      +54.2 ps      hold/func/FF   +4.8 ps (10 ps of uncertainty)   hold/func/SS  +17.7 ps
+   slew/func/SS       110.2 ps at place11678/A (at most 120)
+   slew/func/TT       103.7 ps, slew/func/FF 106.4 ps
+   clocks slew/TT     58.4 ps (at most 60)
+   drop/VDD 0.51%, drop/VSS 0.44% (estimates)
+
+``runs/eco_touched.txt`` is the list that this run's make wrote (both ECO rounds).
+
+Release bars
+------------
+
+@RELEASE@
