@@ -174,4 +174,18 @@ B0's sign-off figures (report of the run)::
 Release bars
 ------------
 
-@RELEASE@
+On the run's build, with ``--out`` folders of their own:
+
+::
+
+   signoff run signoff/digne_lpm.toml --release -j 7        12:45:43 to 13:17:26, beside B0's sign-off run
+   SIGNOFF PASS digne_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/digne_lpm_eco.toml --release -j 14   13:25:40 to 13:52:14, after the stop
+   SIGNOFF PASS digne_lpm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check of each compared the run's figures with ``runs/signoff.csv`` as that run had
+written it (B0's rows changed from the sixth pass's: setup +54.2 ps against +54.0 ps, hold
++4.8 ps against +4.9 ps). These runs pass the release bars for the build, but they do not make
+the release: the release run is one uninterrupted ``make signoff``, which this was not. No
+``v1.0`` tag is set.

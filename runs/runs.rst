@@ -399,7 +399,7 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - uninterrupted_run.rst
    * - make signoff, A0 and B0 (stopped at B0's own checks)
      - 6dcc5e6
-     - A0: SIGNOFF PASS, own checks pass, --release PASS; B0: SIGNOFF PASS, own checks pass by hand
+     - A0: SIGNOFF PASS, own checks pass, --release PASS; B0: SIGNOFF PASS, --release PASS, own checks pass by hand
      - +55.1 ps A0, +54.2 ps B0
      - 0
      - A0 +10.8 ps SS, +1.3 ps FF; B0 +17.7 ps SS, +4.8 ps FF with 10 ps

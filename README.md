@@ -8,7 +8,7 @@ The picture is drawn from the final A0 database of the uninterrupted run at 4520
 
 ## Status
 
-Both revisions are signed off; release 1.0 is not made yet. `make signoff`, started at commit 6dcc5e6 in a fresh clone with an empty build folder on a newly laid machine, built A0 and B0 from the RTL and gave `SIGNOFF PASS digne_lpm: 28 passed` and `SIGNOFF PASS digne_lpm_eco: 29 passed`, with A0's own checks and self-tests all passing and `signoff/pending` empty (runs/release_run.rst). `signoff run signoff/digne_lpm.toml --release` on that build then passed too (29 passed, the record check included). A0 came out equal, figure for figure, to the uninterrupted run at 4520e3b (runs/uninterrupted_run.rst). B0 is built from that closed A0 for the first time: its ECO touched 1.21% of A0's cells (511 of 42,368 against 4%), its hold buffers take 3.97% of the standard-cell area (against 8%), the supply shapes are A0's, and no signal pin reads over 120 ps at any corner.
+Both revisions are signed off; release 1.0 is not made yet. `make signoff`, started at commit 6dcc5e6 in a fresh clone with an empty build folder on a newly laid machine, built A0 and B0 from the RTL and gave `SIGNOFF PASS digne_lpm: 28 passed` and `SIGNOFF PASS digne_lpm_eco: 29 passed`, with A0's own checks and self-tests all passing and `signoff/pending` empty (runs/release_run.rst). `signoff run ... --release` on that build then passed for both (`digne_lpm`: 29 passed, `digne_lpm_eco`: 30 passed, the record check included). A0 came out equal, figure for figure, to the uninterrupted run at 4520e3b (runs/uninterrupted_run.rst). B0 is built from that closed A0 for the first time: its ECO touched 1.21% of A0's cells (511 of 42,368 against 4%), its hold buffers take 3.97% of the standard-cell area (against 8%), the supply shapes are A0's, and no signal pin reads over 120 ps at any corner.
 
 The run did not end as one uninterrupted `make signoff`, so it is not the release run. After B0's sign-off run had passed, B0's own checks (`scripts/own_checks.py --eco`) called `make views-b0`, and make started to build B0 again: under `make -j 2` the stamps of B0's stages had been hashed while the databases that they name were still being built, so they read as changed. The rebuild was stopped at 4 h 25 min from the start, before it had written anything, and B0's own checks and self-tests were then run by hand on the same build with B0's databases held as they were (`make -o`); they all passed. The stamps now take the built files that they hash as prerequisites and stop on a missing input. The release run has to be repeated at a commit with that fix; it took 4 h 25 min up to the stop.
 
@@ -44,11 +44,11 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 
 The figures come from the run of `make signoff` at commit 6dcc5e6 (runs/release_run.rst): A0's part ran `signoff run signoff/digne_lpm.toml -j 14 --record` and `make own-checks`, B0's `signoff run signoff/digne_lpm_eco.toml -j 14 --record`; figures in `runs/signoff.csv`. A0's equal those of the uninterrupted run at 4520e3b. B0's own checks and the B0 clock figures marked "by hand" were run on that run's B0 build after the run had been stopped (see above). The stages ran at `THREADS=8`, the routes and repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair and the core clock's spread trimmed on the extraction, the ECO stage with its own checks, the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, the RTL freeze, A0's closure (SIGNOFF PASS digne_lpm with every own check passing, from the uninterrupted run at 4520e3b and again at 6dcc5e6, where `--release` passed too) and B0's sign-off (SIGNOFF PASS digne_lpm_eco at 6dcc5e6, its own checks passing on the same build).
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair and the core clock's spread trimmed on the extraction, the ECO stage with its own checks, the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, the RTL freeze, A0's closure (SIGNOFF PASS digne_lpm with every own check passing, from the uninterrupted run at 4520e3b and again at 6dcc5e6, where `--release` passed too) and B0's sign-off (SIGNOFF PASS digne_lpm_eco at 6dcc5e6, `--release` passing, its own checks passing on the same build).
 
 Open:
 
-- release 1.0: the run at 6dcc5e6 signed both revisions off but was stopped at B0's own checks, whose make call began to build B0 again (the stamp race above, fixed since). `make signoff` must run once more, uninterrupted, at a commit with the fix, then `signoff run ... --release` for both configurations, and the `v1.0` tag. `signoff run signoff/digne_lpm_eco.toml --release` on the 6dcc5e6 build: see runs/release_run.rst;
+- release 1.0: the run at 6dcc5e6 signed both revisions off but was stopped at B0's own checks, whose make call began to build B0 again (the stamp race above, fixed since). `make signoff` must run once more, uninterrupted, at a commit with the fix, then `signoff run ... --release` for both configurations, and the `v1.0` tag. Both `--release` runs passed on the 6dcc5e6 build, which does not make the release (runs/release_run.rst);
 - the held route of the ECO detailed routes (runs/held_route.rst) fell back to the route with every net free in all four routes of the run at 6dcc5e6; the fix that lets it free the kept nets in a short has passed one trial on that run's last-ECO database and has not run in a whole `make signoff`;
 - B0's own checks for SLVT share, the four-state X check and the scan shift simulation run on A0's netlist only;
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
