@@ -21,24 +21,24 @@ define backend_stage
 	  || { tail -20 $(or $(3),$(1)).log; exit 1; }
 endef
 
-$(BACKEND)/scan.sha256: FORCE
+$(BACKEND)/scan.sha256: $(BUILD)/placed.odb FORCE
 	$(call stamp,$(BUILD)/placed.odb flow/scan.tcl $(BACKEND_SETTINGS))
 $(BACKEND)/scan.odb: $(BUILD)/placed.odb $(BACKEND)/scan.sha256
 	$(call backend_stage,scan)
 $(BACKEND)/chains.txt: $(BACKEND)/scan.odb
 
-$(BACKEND)/cts.sha256: FORCE
+$(BACKEND)/cts.sha256: $(BACKEND)/scan.odb FORCE
 	$(call stamp,$(BACKEND)/scan.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_SETTINGS))
 $(BACKEND)/cts.odb: $(BACKEND)/scan.odb $(BACKEND)/cts.sha256
 	$(call backend_stage,cts)
 
-$(BACKEND)/route.sha256: FORCE
+$(BACKEND)/route.sha256: $(BACKEND)/cts.odb FORCE
 	$(call stamp,$(BACKEND)/cts.odb flow/route.tcl $(BACKEND_SETTINGS))
 $(BACKEND)/route.odb: $(BACKEND)/cts.odb $(BACKEND)/route.sha256
 	$(call backend_stage,route,,,$(ECO_THREADS))
 
 # The routed database extracted with via resistance, as sign-off extracts it.
-$(BACKEND)/route_vias.sha256: FORCE
+$(BACKEND)/route_vias.sha256: $(BACKEND)/route.odb FORCE
 	$(call stamp,$(BACKEND)/route.odb flow/route_spef.tcl flow/extract.tcl $(BACKEND_SETTINGS))
 $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 	$(call backend_stage,route_spef)
@@ -86,27 +86,27 @@ define eco_detail
 	done; cp $(1)_detail_$$attempt.log $(1)_detail.log
 endef
 
-$(BACKEND)/route_eco.sha256: FORCE
+$(BACKEND)/route_eco.sha256: $(BACKEND)/route.odb $(BACKEND)/route_vias.spef FORCE
 	$(call stamp,$(BACKEND)/route.odb $(BACKEND)/route_vias.spef flow/route_eco.tcl $(ECO_SETTINGS))
 $(BACKEND)/route_eco_global.odb: $(BACKEND)/route.odb $(BACKEND)/route_vias.spef $(BACKEND)/route_eco.sha256
 	$(call backend_stage,route_eco,,,$(ECO_THREADS))
-$(BACKEND)/route_eco_detail.sha256: FORCE
+$(BACKEND)/route_eco_detail.sha256: $(BACKEND)/route_eco_global.odb FORCE
 	$(call stamp,$(BACKEND)/route_eco_global.odb $(DETAIL_SETTINGS))
 $(BACKEND)/route_eco.odb: $(BACKEND)/route_eco_global.odb $(BACKEND)/route_eco_detail.sha256
 	$(call eco_detail,route_eco)
 $(BACKEND)/route_eco.spef: $(BACKEND)/route_eco.odb
 
-$(BACKEND)/final_eco.sha256: FORCE
+$(BACKEND)/final_eco.sha256: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef FORCE
 	$(call stamp,$(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef flow/final_eco.tcl $(ECO_SETTINGS))
 $(BACKEND)/final_eco_global.odb: $(BACKEND)/route_eco.odb $(BACKEND)/route_eco.spef $(BACKEND)/final_eco.sha256
 	$(call backend_stage,final_eco,ECO_FROM=route_eco ECO_TO=final_eco,,$(ECO_THREADS))
-$(BACKEND)/final_eco_detail.sha256: FORCE
+$(BACKEND)/final_eco_detail.sha256: $(BACKEND)/final_eco_global.odb FORCE
 	$(call stamp,$(BACKEND)/final_eco_global.odb $(DETAIL_SETTINGS))
 $(BACKEND)/final_eco.odb: $(BACKEND)/final_eco_global.odb $(BACKEND)/final_eco_detail.sha256
 	$(call eco_detail,final_eco)
 $(BACKEND)/final_eco.spef: $(BACKEND)/final_eco.odb
 
-$(BACKEND)/finish.sha256: FORCE
+$(BACKEND)/finish.sha256: $(BACKEND)/final_eco.odb FORCE
 	$(call stamp,$(BACKEND)/final_eco.odb flow/finish.tcl flow/extract.tcl $(SETTINGS))
 $(BACKEND)/final.odb: $(BACKEND)/final_eco.odb $(BACKEND)/finish.sha256
 	$(call backend_stage,finish)
