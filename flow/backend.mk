@@ -50,24 +50,29 @@ ECO_SETTINGS = flow/route_eco_wires.tcl flow/guides.tcl flow/clock_tree.tcl flow
 DETAIL_SETTINGS = flow/eco_detail.tcl flow/eco_route.tcl flow/def_patches.py flow/extract.tcl $(BACKEND_SETTINGS)
 
 # The detailed route of an ECO runs in a session of its own on the repair's global-route database
-# (flow/eco_detail.tcl), which holds the kept wires as special wiring while the router draws the
-# changed nets (flow/eco_route.tcl). A session that ends without a clean route is started again on
-# the same database:
+# (flow/eco_detail.tcl). By default it is the route with every net free to the router, 40 passes
+# at most (ECO_PLAIN_ROUTE=1), whose first two passes cover the whole die. ECO_HELD_ROUTE=1 (on make's command line; the stamps
+# do not hash it) starts instead with the held route, which holds the kept wires as special wiring
+# while the router draws only the changed nets (flow/eco_route.tcl, runs/held_route.rst). The held
+# route is off by default: in the run of make signoff at 71b07f4 its A0 failed sign-off on
+# corner-to-corner spacing (M2.S.6, M3.S.6) that the router had not reported, where A0 built with
+# routes with every net free passed twice (4520e3b, 6dcc5e6). A session that ends without a clean
+# route is started again on the same database:
 # - the held route left violations on kept nets, or a few violations within reach of kept nets:
 #   their names are in $(1)_rerouted.txt, and the next session takes their wires off and routes
 #   them with the changed nets;
 # - the router stopped on a pin without an access point (DRT-1231): the recipe adds that pin to
 #   $(1)_blocked.txt, and the next session takes the wires off that pin's cell's signal nets;
-# - anything else: the next session runs with ECO_PLAIN_ROUTE=1, the route with every net free
-#   that this stage ran before the held route.
+# - anything else, after a held route: the next session runs with ECO_PLAIN_ROUTE=1.
 # Every session takes the sign-off runs' lock (build/signoff.lock), since make signoff runs B0's
 # ECO beside A0's sign-off run (19.5 GB): a route with every net free peaks near 28 GB, and on the
 # run at 6dcc5e6 the held route of B0's first round (911 nets) grew past 30 GB beside A0's
 # sign-off run and the kernel stopped it for want of memory.
 # Five sessions at most, each failed session's router report kept as $(1)_drc_N.rpt; $(1) is the
 # stage's name, $(2) extra environment.
+ECO_HELD_ROUTE ?= 0
 define eco_detail
-	cd $(dir $@) && rm -f $(1)_blocked.txt $(1)_rerouted.txt $(1)_drc_*.rpt && plain=0 && for attempt in 1 2 3 4 5 6; do \
+	cd $(dir $@) && rm -f $(1)_blocked.txt $(1)_rerouted.txt $(1)_drc_*.rpt && plain=$(if $(filter 1,$(ECO_HELD_ROUTE)),0,1) && for attempt in 1 2 3 4 5 6; do \
 	  if [ $$attempt = 6 ]; then echo "$(1): five detailed-route sessions ended without a clean route"; exit 1; fi; \
 	  FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_TO=$(1) ECO_PLAIN_ROUTE=$$plain $(2) \
 	    flock $(CURDIR)/build/signoff.lock $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/eco_detail.tcl \
