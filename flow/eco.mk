@@ -69,6 +69,33 @@ eco: $(ECO)/eco.odb $(ECO)/eco.spef $(ECO)/eco.v $(ECO)/eco.def $(ECO)/eco.gds r
 eco-checks: $(ECO)/eco.odb $(BACKEND)/final.odb
 	$(call own_check,$(ECO_COMPARE) scripts/eco_checks.tcl,eco_checks)
 
+# A0'S OWN CHECKS ON B0
+# The checks that make own-checks runs on A0's final database and netlist, run on B0's: the
+# four-state X check on B0's netlist (with the RTL run again), the Vt mix and clock-gated share on
+# B0's database, the clock checks on B0's database and extraction with B0's func SDC, and the scan
+# shift simulation of B0's netlist. The ECO adds and removes no flop and a resized cell keeps its
+# name, so A0's chain list names B0's chains. Their self-tests run on A0 in make own-checks; the
+# checks' code is the same.
+xcheck-b0: $(ECO)/eco.v
+	$(call own_check,$(XCHECK) --netlist $(ECO)/eco.v --platform-dir $(PLATFORM_DIR) --work $(CHECKS)/xcheck_b0,xcheck_b0)
+
+layout-checks-b0: $(ECO)/eco.odb
+	$(call own_check,LAYOUT_ODB=$(ECO)/eco.odb $(LAYOUT_CHECKS) scripts/layout_checks.tcl,layout_checks_b0)
+
+clock-checks-b0: $(ECO)/eco.odb $(ECO)/eco.spef
+	$(call own_check,CLOCK_ODB=$(ECO)/eco.odb CLOCK_SPEF_SS=$(ECO)/eco.spef CLOCK_SPEF_FF=$(ECO)/eco.spef \
+	  CLOCK_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -threads $(THREADS) -no_init -exit scripts/clock_checks.tcl,clock_checks_b0)
+
+scan-sim-b0: $(ECO)/eco.v $(BACKEND)/chains.txt
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO)/eco.v --macro-model tb/fakeram7_2048x39_model.v \
+	  --platform-dir $(PLATFORM_DIR) --chains $(BACKEND)/chains.txt --work $(CHECKS)/scan_sim_b0 \
+	  > $(CHECKS)/scan_sim_b0.log 2>&1 || { tail -20 $(CHECKS)/scan_sim_b0.log; exit 1; }
+	@tail -2 $(CHECKS)/scan_sim_b0.log
+
+.PHONY: xcheck-b0 layout-checks-b0 clock-checks-b0 scan-sim-b0
+
 # A0 against copies of itself: with one cell in twenty resized, with three in a hundred added as
 # BUFx24 hold buffers, and with one VDD strap taken out.
 ECO_SELFTEST = ECO_ODB=$(BACKEND)/final.odb ECO_BASE_ODB=$(BACKEND)/final.odb \

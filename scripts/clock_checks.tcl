@@ -8,6 +8,10 @@ set macro_offset_limit 30.0        ;# ps either way from the mean flop arrival
 # INPUTS
 # A missing input ends the run before the database is read, and every key reports that it could
 # not run.
+# B0's checks read B0's func SDC (flow/eco.mk); the clocks are A0's.
+if {[info exists ::env(CLOCK_SDC)]} {
+  set func_sdc $::env(CLOCK_SDC)
+}
 set spef_files [dict create ss $::env(CLOCK_SPEF_SS) ff $::env(CLOCK_SPEF_FF)]
 foreach file [list $::env(CLOCK_ODB) {*}[dict values $spef_files] $func_sdc] {
   if {![file readable $file]} {

@@ -26,11 +26,15 @@ CHECKS = [
 ]
 
 # ECO REVISION
-# Run by make signoff-b0, on B0 against A0.
+# Run by make signoff-b0: B0 against A0, and A0's checks on B0's database and netlist.
 ECO_CHECKS = [
     ("views-b0", "build/checks/views_b0.log", None),
     ("eco-checks", "build/checks/eco_checks.log", None),
     ("eco-checks-selftest", None, None),
+    ("xcheck-b0", "build/checks/xcheck_b0.log", None),
+    ("layout-checks-b0", "build/checks/layout_checks_b0.log", None),
+    ("clock-checks-b0", "build/checks/clock_checks_b0.log", None),
+    ("scan-sim-b0", "build/checks/scan_sim_b0.log", "scan_chains"),
 ]
 KEYED_MISS = re.compile(r"^MISS ([a-z_]+):? ")
 
