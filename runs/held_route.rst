@@ -127,3 +127,62 @@ Other trials on the same run's databases
   pass: first pass 12 min 52 s against 14 min 5 s, peak 25.0 GB against 28.0 GB. Not adopted:
   with the held route the ECO routes are small, and the main route's time did not change enough to
   add a library to the tool list.
+
+The run of make signoff at 71b07f4
+----------------------------------
+
+``make signoff`` ran in a fresh clone of 71b07f4 with an empty build folder, from 14:05:15 on the
+same machine, with the fixes above. The held route worked as designed in both A0 rounds, each in
+two sessions, and the kept wires came back unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - session 1
+     - session 2
+     - peak
+   * - post-route round, 130 nets
+     - 4 violations after 10 passes, 348 s; four kept nets named
+       (``g_lane\[12\].u_lane.granted``, ``_26058_``, ``net13266``, ``net9283``)
+     - 0 violations, 250 s; 42,902 held nets checked, 0 changed
+     - 17.3 GB at 14 threads
+   * - last ECO
+     - 7 violations, 143 s; ``net10817``, ``net15598``, ``net10098``, ``net8437`` named
+     - 0 violations, 114 s; 43,011 held nets checked, 0 changed
+     - 14.4 GB
+
+A0's back end ended at 102.0 min from the start (final database), against 134.0 min on the run
+at 6dcc5e6 with routes with every net free. But A0's sign-off run failed (``signoff run
+signoff/digne_lpm.toml -j 14 --record``, in the run; its last checks were stopped once the
+verdicts below were in):
+
+::
+
+   FAIL  drc     fail rule/M2.S.6: 7 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+                 fail rule/M3.S.6: 15 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+                 (the deck ran on 184 of the die's 918 windows)
+   FAIL  clocks  fail slew/func/TT: 62.174 ps (at most 60), g_lane[5].u_lane.key_q[13]$_DFF_P_/CLK
+   FAIL  slack   fail hold/func/FF: -0.000168 ns, u_update.u_alloc.head_q[5]$_SDFF_PP0_/QN to
+                 u_update.link_q[1]$_DFF_P_/SI (and the same in shift)
+
+The router had reported 0 violations in both routes. A scratch OpenROAD script read the final
+database and listed, for each of the 22 markers, the M2 or M3 wire shapes within 60 nm of it,
+and marked each net as drawn in an ECO route (no wire in that route's global-route database, or
+named for a second session) or kept. Every marker lies between a net drawn in an ECO route
+(post-route round, last ECO, or a kept net routed again in a second session) and a kept net's
+shape. The technology LEF gives M2 and M3 a corner-to-corner spacing rule
+(``LEF58_CORNERSPACING``, ``CONVEXCORNER ... SPACING 0.02``), which the router keeps between the
+wires that it draws; against the held wires, which it reads as special wiring, it did not keep it
+here. No marker lay between two kept nets.
+
+The clock pin at 62.2 ps at TT and the hold miss of 0.2 ps at FF are not markers of the held
+route as such: the held route drew the changed nets differently, the last ECO repaired a
+different extraction, and A0's margins there are thin (hold +1.3 ps at FF and a worst clock pin of
+59.4 ps at TT in the passing runs at 4520e3b and 6dcc5e6).
+
+So the held route is now off by default (``ECO_HELD_ROUTE=1`` on make's command line turns it on,
+flow/backend.mk), and ``make signoff`` builds with the route with every net free, which gave a
+passing A0 on both earlier full runs. The held route would need the corner spacing to the held
+wires kept by the router, or a repair step for it, before it can be used for sign-off; that has
+not been tried.
