@@ -45,7 +45,7 @@ $(BACKEND)/route_vias.spef: $(BACKEND)/route.odb $(BACKEND)/route_vias.sha256
 
 # Post-route repair: one round on the routed database and its extraction, then a last ECO for
 # what that round's own extraction shows. Each repairs, legalizes only its new and changed cells,
-# and routes in detail only the nets that those touch, with every other wire kept.
+# and routes in detail the nets that those touch (eco_detail below).
 ECO_SETTINGS = flow/route_eco_wires.tcl flow/guides.tcl flow/clock_tree.tcl flow/clock_trim.tcl $(BACKEND_SETTINGS)
 DETAIL_SETTINGS = flow/eco_detail.tcl flow/eco_route.tcl flow/def_patches.py flow/extract.tcl $(BACKEND_SETTINGS)
 

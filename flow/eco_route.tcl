@@ -1,4 +1,8 @@
 # DETAILED ROUTE OF THE CHANGED NETS, EVERY OTHER WIRE KEPT
+# The held route below runs only with ECO_HELD_ROUTE=1 (flow/backend.mk); by default the ECO
+# stages call plain_route, the route with every net free. In the run of make signoff at 71b07f4
+# the held route's A0 failed sign-off on corner-to-corner spacing between its new wires and the
+# held ones, which the router had not reported (runs/held_route.rst).
 # Sourced by the ECO's detailed-route session (eco_detail.tcl), after the repair stages' global_route
 # -end_incremental and check_guides. The nets that lost their wires are routed; every other wire
 # is kept.

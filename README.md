@@ -70,14 +70,15 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 | `make bench` | signoff's lock, design, bench, mutant and coverage checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving a database under `build/flow` |
 | `make scan`, `make cts`, `make route`, `make finish`, `make gds` | the back-end stages under `build/backend` |
-| `make route-eco`, `make final-eco` | the post-route repair round and the last ECO on the routed database; each routes only the nets it changes, with every other wire held as special wiring (`flow/eco_route.tcl`, runs/held_route.rst) and the route with every net free as fallback (part of `make backend`) |
+| `make route-eco`, `make final-eco` | the post-route repair round and the last ECO on the routed database, each with a detailed route with every net free to the router (part of `make backend`); `ECO_HELD_ROUTE=1` on the command line routes only the changed nets with every other wire held as special wiring (`flow/eco_route.tcl`), which is off by default since its A0 failed sign-off's corner spacing (runs/held_route.rst) |
 | `make backend` | the back end to GDS, the layout picture and the scan shift simulation with its self-test |
 | `make eco` | B0: the hold and transition ECO on A0's routed database, its detailed route, GDS and `runs/eco_touched.txt` |
 | `make views` | the hand-off views of both revisions under `build/views/a0` and `build/views/b0`: GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and SDC per mode and corner, each corner written in a session of its own |
 | `make pin-order-check` | compares the A0 abstract's north pins with the written order (for the top-level owner) |
-| `make own-checks` | the project's own checks (four-state X check, Vt mix, clock-gated share, clock transition and skew, macro clock offset, scan shift, floorplan on the final database) and their self-tests; a miss is open while its key stands in `signoff/pending` |
+| `make own-checks` | the project's own checks on A0 (four-state X check, Vt mix, clock-gated share, clock transition and skew, macro clock offset, scan shift, floorplan on the final database) and their self-tests; a miss is open while its key stands in `signoff/pending` |
+| `make xcheck-b0`, `make layout-checks-b0`, `make clock-checks-b0`, `make scan-sim-b0` | the same checks on B0's netlist, database and extraction; with `make eco-checks` (cells touched, hold-buffer area, supply shapes) they are B0's own checks in `make signoff-b0` |
 | `make mutant-proofs`, `make mutant-proofs-selftest` | SBY proofs behind the surviving mutants, and their controls, which must fail |
-| `make def-patches-selftest` | the held route's DEF patch reader on a small DEF and on two broken ones, which it must reject |
+| `make def-patches-selftest` | the (opt-in) held route's DEF patch reader on a small DEF and on two broken ones, which it must reject |
 | `make trial` | synthesis at `LANES` 10, 12 and 14 |
 | `make bitcount` | bits between top-level instances |
 
