@@ -189,3 +189,67 @@ written it (B0's rows changed from the sixth pass's: setup +54.2 ps against +54.
 +4.8 ps against +4.9 ps). These runs pass the release bars for the build, but they do not make
 the release: the release run is one uninterrupted ``make signoff``, which this was not. No
 ``v1.0`` tag is set.
+
+Runs after 6dcc5e6
+------------------
+
+Two more runs of ``make signoff``, each in a fresh clone with an empty build folder on the same
+machine, at the same thread counts. Neither is the release run.
+
+At 71b07f4 (stamp fix, held route with the fixes of runs/held_route.rst), from 14:05:15. A0's back
+end ended at 102.0 min, both A0 rounds routed in two held sessions each. A0's sign-off run failed:
+22 corner-to-corner spacing markers on M2 and M3 (each between a net drawn in an ECO route and a
+kept net, runs/held_route.rst), a clock pin at 62.2 ps at TT (at most 60) and one hold endpoint
+0.2 ps short at FF. The run was stopped at 136 min, during B0's first round; the held route was
+made opt-in (e7e64fb).
+
+At e7e64fb (routes with every net free by default), from 16:22:34:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ends at
+     - wall time
+     - notes
+   * - synthesis to placement with repair
+     - 9.4
+     - 9.4 min
+     - 34,131 cells
+   * - scan, clock tree with repair
+     - 19.4
+     - 10.0 min
+     -
+   * - main route (global route, two repair passes, detailed route, fill, extraction)
+     - 72.8
+     - 53.4 min
+     - peak 29.1 GB
+   * - post-route round, repair and detailed route
+     - 95.6
+     - 22.8 min
+     - first session stopped on DRT-1231 at ``g_lane\[5\].u_lane.key_q\[32\]$_DFF_P_/SE``, as
+       on the earlier runs; the second, with that flop's nets freed, 0 violations
+   * - last ECO, repair and detailed route
+     - 113.8
+     - 18.2 min
+     - one session, 0 violations
+   * - finish, GDS, layout picture, scan shift simulation
+     - 116.4
+     - 2.6 min
+     -
+   * - A0 views and sign-off run (beside B0's first repair)
+     - 141.9
+     - 25.5 min
+     - SIGNOFF PASS digne_lpm, 28 passed
+   * - A0 own checks
+     - 148.2
+     - 6.3 min
+     - every check and self-test passes
+
+A0's figures came out equal to those of the runs at 4520e3b and 6dcc5e6 (setup +55.1 ps at SS,
+hold +1.3 ps at FF and +10.8 ps at SS, worst clock pin 59.4 ps at TT, IR drop 0.51%); its
+``--record`` wrote the same A0 rows to ``runs/signoff.csv``. After A0's back end had ended, a
+second clone at the same commit with a copy of its ``build/flow`` and ``build/backend`` ran
+``make backend`` again: no stage was rebuilt (only the layout picture, whose script had a newer
+date in the new checkout, and the scan shift simulation, which always runs), so the stamps held
+on a finished build.

@@ -417,5 +417,25 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 0 router violations
      - 
      - held_route.rst
+   * - make signoff, held ECO routes (stopped in B0's first round)
+     - 71b07f4
+     - A0: SIGNOFF FAIL (drc: 22 M2/M3 corner-spacing markers; clocks: 62.2 ps at TT; hold -0.2 ps at FF)
+     - 
+     - 
+     - -0.2 ps FF
+     - 
+     - failed
+     - 
+     - held_route.rst, release_run.rst
+   * - make signoff, full ECO routes (B0 not recorded)
+     - e7e64fb
+     - A0: SIGNOFF PASS, own checks pass; figures equal to 4520e3b and 6dcc5e6
+     - +55.1 ps
+     - 0
+     - +10.8 ps SS, +1.3 ps FF
+     - 
+     - passed
+     - 5,588.7 um2
+     - release_run.rst
 
 Empty cells are figures that the stage does not produce.

@@ -10,7 +10,7 @@ The picture is drawn from the final A0 database of the uninterrupted run at 4520
 
 Both revisions are signed off; release 1.0 is not made yet. `make signoff`, started at commit 6dcc5e6 in a fresh clone with an empty build folder on a newly laid machine, built A0 and B0 from the RTL and gave `SIGNOFF PASS digne_lpm: 28 passed` and `SIGNOFF PASS digne_lpm_eco: 29 passed`, with A0's own checks and self-tests all passing and `signoff/pending` empty (runs/release_run.rst). `signoff run ... --release` on that build then passed for both (`digne_lpm`: 29 passed, `digne_lpm_eco`: 30 passed, the record check included). A0 came out equal, figure for figure, to the uninterrupted run at 4520e3b (runs/uninterrupted_run.rst). B0 is built from that closed A0 for the first time: its ECO touched 1.21% of A0's cells (511 of 42,368 against 4%), its hold buffers take 3.97% of the standard-cell area (against 8%), the supply shapes are A0's, and no signal pin reads over 120 ps at any corner.
 
-The run did not end as one uninterrupted `make signoff`, so it is not the release run. After B0's sign-off run had passed, B0's own checks (`scripts/own_checks.py --eco`) called `make views-b0`, and make started to build B0 again: under `make -j 2` the stamps of B0's stages had been hashed while the databases that they name were still being built, so they read as changed. The rebuild was stopped at 4 h 25 min from the start, before it had written anything, and B0's own checks and self-tests were then run by hand on the same build with B0's databases held as they were (`make -o`); they all passed. The stamps now take the built files that they hash as prerequisites and stop on a missing input. The release run has to be repeated at a commit with that fix; it took 4 h 25 min up to the stop.
+Release 1.0 is not made yet: no run of `make signoff` has yet ended uninterrupted with both verdicts. The run at 6dcc5e6 was stopped at B0's own checks, whose `make views-b0` began to build B0 again because under `make -j 2` B0's stamps had been hashed before their databases existed; the stamps now take the built files that they hash as prerequisites (71b07f4), and a rerun of `make backend` on a finished A0 build at e7e64fb rebuilt no stage. The run at 71b07f4 built A0 with the held ECO routes, and A0's sign-off failed on 22 corner-to-corner spacing markers on M2 and M3 between new and held wires, which the router had not reported, with a clock pin at 62.2 ps at TT and 0.2 ps of hold short at FF (runs/held_route.rst); the held route is now opt-in (`ECO_HELD_ROUTE=1`). The run at e7e64fb, with ECO routes with every net free, gave `SIGNOFF PASS digne_lpm: 28 passed` again, with every figure equal to the runs at 4520e3b and 6dcc5e6 and every own check and self-test passing, 148 min from its start (runs/release_run.rst); its B0 part was still running when these notes were written, and is not recorded. The release run is one more `make signoff` at the current commit, then `signoff run ... --release` for both configurations and the `v1.0` tag; the 6dcc5e6 run took 4 h 25 min to its stop, with about 30 min of it in held sessions that fell back.
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2), which the floorplan takes as fixed figures. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -34,10 +34,10 @@ The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard ce
 | power on the workload | 72.0 mW at TT (estimate) | 72.0 mW at TT (estimate) | sign-off `power` |
 | DRC and LVS | both passed; LVS traces the metal to the cell pins (the kit has no LVS deck) | both passed | sign-off `drc`, `lvs` |
 | frozen base: ports, logic, clock tree, pins, pin order, outline | | kept (6 of 6) | sign-off `frozen` |
-| SLVT at most 25% of instances | 5.2% of the logic instances | not measured on B0 | `make own-checks` |
+| SLVT at most 25% of instances | 5.2% of the logic instances | 5.2% (2,205 of 42,746), on the 6dcc5e6 run's B0 after the run | `make own-checks`, `make layout-checks-b0` |
 | clock-gated share (plan: at least 80%) | 94.9% of 4,718 flops | same RTL and clock tree | `make own-checks` |
-| no control output unknown after reset | none, on the RTL and the final netlist (Icarus, four-state) | not run on B0's netlist | `make own-checks` |
-| 12 scan chains within 10%, shift through every chain | shift simulation passes on the final netlist | not run on B0's netlist | `make own-checks` |
+| no control output unknown after reset | none, on the RTL and the final netlist (Icarus, four-state) | none on B0's netlist (6dcc5e6 run's B0, after the run) | `make own-checks`, `make xcheck-b0` |
+| 12 scan chains within 10%, shift through every chain | shift simulation passes on the final netlist | passes on B0's netlist (6dcc5e6 run's B0, after the run) | `make own-checks`, `make scan-sim-b0` |
 | outline 52% utilization, 1.25:1, pins and orientation | 328.27 x 262.71 um core, 52.0%, 1.250, north pins in order | kept (sign-off `frozen`) | `make own-checks` (floorplan on the final database) |
 | mutants (at least 85%, control at least 70%) | 26 of 30 caught (86.7%), 20 of 20 in control; the four survivors are argued or proved equivalent in doc/survivors.rst | same RTL | sign-off `mutants`, `make mutant-proofs` |
 | coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | same RTL | sign-off `coverage`, also in CI |
@@ -48,9 +48,10 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open:
 
-- release 1.0: the run at 6dcc5e6 signed both revisions off but was stopped at B0's own checks, whose make call began to build B0 again (the stamp race above, fixed since). `make signoff` must run once more, uninterrupted, at a commit with the fix, then `signoff run ... --release` for both configurations, and the `v1.0` tag. Both `--release` runs passed on the 6dcc5e6 build, which does not make the release (runs/release_run.rst);
-- the held route of the ECO detailed routes (runs/held_route.rst) fell back to the route with every net free in all four routes of the run at 6dcc5e6; the fix that lets it free the kept nets in a short has passed one trial on that run's last-ECO database and has not run in a whole `make signoff`;
-- B0's own checks for SLVT share, the four-state X check and the scan shift simulation run on A0's netlist only;
+- release 1.0: one uninterrupted `make signoff` at the current commit, then `signoff run ... --release` for both configurations and the `v1.0` tag. Both revisions passed sign-off and `--release` on the 6dcc5e6 build, and A0 again at e7e64fb, but none of these runs ended uninterrupted with both verdicts (runs/release_run.rst);
+- the held route of the ECO detailed routes (opt-in, runs/held_route.rst) does not keep the M2 and M3 corner-to-corner spacing between its new wires and the held ones, which the router reads as special wiring; it needs that spacing kept or repaired before it can serve sign-off. On A0 it saved 15 min of the back end (102 against 117 min);
+- B0's own checks on B0's netlist and database (`xcheck-b0`, `layout-checks-b0`, `clock-checks-b0`, `scan-sim-b0`, now part of `make signoff-b0`) have passed on the 6dcc5e6 run's B0 build but not yet inside a `make signoff`;
+- A0's margins are thin: hold +1.3 ps at FF and a worst clock pin of 59.4 ps at TT against sign-off's 60 ps. The same flow gives the same A0 at the pinned thread counts, but a different route (the held route's) gave -0.2 ps and 62.2 ps;
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
 - the repair's wire-load estimate for the nets that it changes;
 - four surviving mutants. No legal stimulus reaches a port from any of them (doc/survivors.rst). `make mutant-proofs` proves lane 1's `cover_q` mutant equivalent, proves lane 0's `leaf_step` mutant only under the cover chain rule, which it assumes, and proves that the entry 7 mutant differs for one cycle only. The four-entry quarantine bound behind entries 5 and 7 rests on an argument and simulation, not on a proof;
