@@ -194,7 +194,7 @@ Runs after 6dcc5e6
 ------------------
 
 Two more runs of ``make signoff``, each in a fresh clone with an empty build folder on the same
-machine, at the same thread counts. Neither is the release run.
+machine, at the same thread counts. The second is the release run.
 
 At 71b07f4 (stamp fix, held route with the fixes of runs/held_route.rst), from 14:05:15. A0's back
 end ended at 102.0 min, both A0 rounds routed in two held sessions each. A0's sign-off run failed:
@@ -203,7 +203,9 @@ kept net, runs/held_route.rst), a clock pin at 62.2 ps at TT (at most 60) and on
 0.2 ps short at FF. The run was stopped at 136 min, during B0's first round; the held route was
 made opt-in (e7e64fb).
 
-At e7e64fb (routes with every net free by default), from 16:22:34:
+At e7e64fb (routes with every net free by default), from 16:22:34, with nothing else beside it
+but a run of ``.ci/run`` at ``nice 19`` (16:42 to about 16:57) and a rerun of ``make backend`` on
+a copy of its A0 build (18:28 to 18:30):
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +247,28 @@ At e7e64fb (routes with every net free by default), from 16:22:34:
      - 148.2
      - 6.3 min
      - every check and self-test passes
+
+   * - B0 first round, repair and detailed route (the route waited on the sign-off lock)
+     - 158.7
+     - 42.3 min from A0's back end
+     - one session, 0 violations
+   * - B0 second round, repair and detailed route
+     - 176.8
+     - 18.1 min
+     - one session, 0 violations
+   * - B0 GDS, touched list, views, sign-off run
+     - 202.4
+     - 25.6 min
+     - SIGNOFF PASS digne_lpm_eco, 29 passed
+   * - B0 own checks
+     - 205.0
+     - 2.6 min
+     - views, eco checks and their self-tests pass; ``make signoff`` exit 0 at 19:47:32
+
+The run ended uninterrupted, 3 h 25 min from its start, with both verdicts and every own check of
+that commit passing: it is the release run. Both ``--record`` runs wrote figures equal to those
+already in ``runs/signoff.csv`` (the file was unchanged). ``signoff run ... --release`` for both
+configurations on its build had not run when this record was written.
 
 A0's figures came out equal to those of the runs at 4520e3b and 6dcc5e6 (setup +55.1 ps at SS,
 hold +1.3 ps at FF and +10.8 ps at SS, worst clock pin 59.4 ps at TT, IR drop 0.51%); its

@@ -427,15 +427,15 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - failed
      - 
      - held_route.rst, release_run.rst
-   * - make signoff, full ECO routes (B0 not recorded)
+   * - make signoff, full ECO routes: the release run (3 h 25 min, uninterrupted)
      - e7e64fb
-     - A0: SIGNOFF PASS, own checks pass; figures equal to 4520e3b and 6dcc5e6
-     - +55.1 ps
+     - A0: SIGNOFF PASS, own checks pass; B0: SIGNOFF PASS, own checks pass; figures equal to 6dcc5e6
+     - +55.1 ps A0, +54.2 ps B0
      - 0
-     - +10.8 ps SS, +1.3 ps FF
+     - A0 +10.8 ps SS, +1.3 ps FF; B0 +17.7 ps SS, +4.8 ps FF with 10 ps
      - 
      - passed
-     - 5,588.7 um2
+     - 5,588.7 um2 A0, 5,641.8 um2 B0
      - release_run.rst
 
 Empty cells are figures that the stage does not produce.

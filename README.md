@@ -10,7 +10,7 @@ The picture is drawn from the final A0 database of the uninterrupted run at 4520
 
 Both revisions are signed off; release 1.0 is not made yet. `make signoff`, started at commit 6dcc5e6 in a fresh clone with an empty build folder on a newly laid machine, built A0 and B0 from the RTL and gave `SIGNOFF PASS digne_lpm: 28 passed` and `SIGNOFF PASS digne_lpm_eco: 29 passed`, with A0's own checks and self-tests all passing and `signoff/pending` empty (runs/release_run.rst). `signoff run ... --release` on that build then passed for both (`digne_lpm`: 29 passed, `digne_lpm_eco`: 30 passed, the record check included). A0 came out equal, figure for figure, to the uninterrupted run at 4520e3b (runs/uninterrupted_run.rst). B0 is built from that closed A0 for the first time: its ECO touched 1.21% of A0's cells (511 of 42,368 against 4%), its hold buffers take 3.97% of the standard-cell area (against 8%), the supply shapes are A0's, and no signal pin reads over 120 ps at any corner.
 
-Release 1.0 is not made yet: no run of `make signoff` has yet ended uninterrupted with both verdicts. The run at 6dcc5e6 was stopped at B0's own checks, whose `make views-b0` began to build B0 again because under `make -j 2` B0's stamps had been hashed before their databases existed; the stamps now take the built files that they hash as prerequisites (71b07f4), and a rerun of `make backend` on a finished A0 build at e7e64fb rebuilt no stage. The run at 71b07f4 built A0 with the held ECO routes, and A0's sign-off failed on 22 corner-to-corner spacing markers on M2 and M3 between new and held wires, which the router had not reported, with a clock pin at 62.2 ps at TT and 0.2 ps of hold short at FF (runs/held_route.rst); the held route is now opt-in (`ECO_HELD_ROUTE=1`). The run at e7e64fb, with ECO routes with every net free, gave `SIGNOFF PASS digne_lpm: 28 passed` again, with every figure equal to the runs at 4520e3b and 6dcc5e6 and every own check and self-test passing, 148 min from its start (runs/release_run.rst); its B0 part was still running when these notes were written, and is not recorded. The release run is one more `make signoff` at the current commit, then `signoff run ... --release` for both configurations and the `v1.0` tag; the 6dcc5e6 run took 4 h 25 min to its stop, with about 30 min of it in held sessions that fell back.
+Release 1.0 is not made yet. `make signoff` at commit e7e64fb, in a fresh clone with an empty build folder, ran uninterrupted from 16:22:34 to 19:47:32 (3 h 25 min) and exited 0: `SIGNOFF PASS digne_lpm: 28 passed` and `SIGNOFF PASS digne_lpm_eco: 29 passed`, A0's own checks and self-tests all passing, B0's own checks of that commit (views, cells touched 1.21%, hold buffers 3.97%, supply shapes unchanged, their self-tests) passing, and `--record` writing figures equal to those in `runs/signoff.csv` for both revisions (runs/release_run.rst). This is the release run; what is left of the release is `signoff run ... --release` for both configurations on its build, the release mark here and the `v1.0` tag on e7e64fb. Before it: the run at 6dcc5e6 was stopped at B0's own checks by a stamp race (fixed at 71b07f4), and the run at 71b07f4 built A0 with the held ECO routes, whose A0 failed sign-off on 22 corner-to-corner spacing markers on M2 and M3 between new and held wires, which the router had not reported, with a clock pin at 62.2 ps at TT and 0.2 ps of hold short at FF (runs/held_route.rst); the held route is now opt-in (`ECO_HELD_ROUTE=1`).
 
 The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2), which the floorplan takes as fixed figures. A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -48,7 +48,7 @@ Closed: the specification and review table, the reference model, the full RTL wi
 
 Open:
 
-- release 1.0: one uninterrupted `make signoff` at the current commit, then `signoff run ... --release` for both configurations and the `v1.0` tag. Both revisions passed sign-off and `--release` on the 6dcc5e6 build, and A0 again at e7e64fb, but none of these runs ended uninterrupted with both verdicts (runs/release_run.rst);
+- release 1.0: `signoff run ... --release` for both configurations on the e7e64fb run's build, then the release mark and the `v1.0` tag (runs/release_run.rst). B0's own checks on B0's netlist came after e7e64fb and were not part of that run;
 - the held route of the ECO detailed routes (opt-in, runs/held_route.rst) does not keep the M2 and M3 corner-to-corner spacing between its new wires and the held ones, which the router reads as special wiring; it needs that spacing kept or repaired before it can serve sign-off. On A0 it saved 15 min of the back end (102 against 117 min);
 - B0's own checks on B0's netlist and database (`xcheck-b0`, `layout-checks-b0`, `clock-checks-b0`, `scan-sim-b0`, now part of `make signoff-b0`) have passed on the 6dcc5e6 run's B0 build but not yet inside a `make signoff`;
 - A0's margins are thin: hold +1.3 ps at FF and a worst clock pin of 59.4 ps at TT against sign-off's 60 ps. The same flow gives the same A0 at the pinned thread counts, but a different route (the held route's) gave -0.2 ps and 62.2 ps;
