@@ -1,5 +1,13 @@
-Release run: make signoff at 6dcc5e6
-====================================
+Release runs: make signoff at 6dcc5e6, 71b07f4 and e7e64fb
+==========================================================
+
+The release run of release 1.0 is ``make signoff`` at e7e64fb (tag ``v1.0``), recorded under
+"Runs after 6dcc5e6" below with its stage times and release bars. The run at 6dcc5e6, recorded
+first, passed both sign-off runs but was stopped before its end; the run at 71b07f4 failed A0's
+sign-off.
+
+Run at 6dcc5e6
+--------------
 
 ``make signoff`` ran in a fresh clone of commit 6dcc5e6 with an empty build folder on a newly
 laid machine (15 cores, 47 GB), from 08:54:53. Both sign-off runs passed, but the run was stopped at
@@ -16,7 +24,7 @@ Verdicts::
    own checks passed or open              (A0, every check and self-test passing, signoff/pending empty)
 
 Stage times
------------
+~~~~~~~~~~~
 
 Read from the times of each stage's output files in the build folder; minutes from the start.
 
@@ -118,7 +126,7 @@ core-clock spread 100.2 ps at SS). It was faster: the main route's detailed rout
 against 1 h 21 min with other runs sharing the cores.
 
 The held route in this run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The commit's held route did not save time: every held session fell back to the route with every
 net free. In each, the few violations left after 10 passes were shorts between a changed net and
@@ -129,7 +137,7 @@ sign-off lock on every ECO route, after B0's first held route (911 nets) was sto
 beside A0's sign-off run. The fallback is the flow's own path, so the run went on without a stop.
 
 Why the run was stopped
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 B0's own checks (``scripts/own_checks.py --eco``) call ``make views-b0``, ``make eco-checks`` and
 ``make eco-checks-selftest``. The first of these started B0's first detailed route again. Under
@@ -172,7 +180,7 @@ B0's sign-off figures (report of the run)::
 ``runs/eco_touched.txt`` is the list that this run's make wrote (both ECO rounds).
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 On the run's build, with ``--out`` folders of their own:
 
@@ -267,8 +275,7 @@ a copy of its A0 build (18:28 to 18:30):
 
 The run ended uninterrupted, 3 h 25 min from its start, with both verdicts and every own check of
 that commit passing: it is the release run. Both ``--record`` runs wrote figures equal to those
-already in ``runs/signoff.csv`` (the file was unchanged). ``signoff run ... --release`` for both
-configurations on its build had not run when this record was written.
+already in ``runs/signoff.csv`` (the file was unchanged).
 
 A0's figures came out equal to those of the runs at 4520e3b and 6dcc5e6 (setup +55.1 ps at SS,
 hold +1.3 ps at FF and +10.8 ps at SS, worst clock pin 59.4 ps at TT, IR drop 0.51%); its
@@ -277,3 +284,44 @@ second clone at the same commit with a copy of its ``build/flow`` and ``build/ba
 ``make backend`` again: no stage was rebuilt (only the layout picture, whose script had a newer
 date in the new checkout, and the scan shift simulation, which always runs), so the stamps held
 on a finished build.
+
+Release bars of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the build of the run at e7e64fb, in its clone, with ``--out`` folders of their own and
+nothing else running (a first start at 19:54 was cut off unfinished, with no verdict)::
+
+   signoff run signoff/digne_lpm.toml --release -j 7 --out build/signoff/release_a0
+   20:04:21 to 20:31:55, beside the next
+   SIGNOFF PASS digne_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/digne_lpm_eco.toml --release -j 7 --out build/signoff/release_b0
+   20:04:21 to 20:30:58
+   SIGNOFF PASS digne_lpm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check of each (21 of 21 items) compared the build's figures with
+``runs/signoff.csv``: A0 setup +55.1 ps, hold +1.26 ps, cell area 5,588.7 um2, power 71.97 mW;
+B0 setup +54.2 ps, hold +4.8 ps, cell area 5,641.8 um2, power 71.99 mW (power an estimate).
+Commit e7e64fb is tagged ``v1.0``.
+
+B0's checks of A0's kind after the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The X check, Vt mix and clock-gated share, clock checks and scan shift simulation on B0's
+netlist, database and extraction came after the release commit (bf3bbaa) and were not part of
+the release run. They were run on its B0 after the run, from a checkout of 1dc940c whose build
+folder linked the run's ``eco/eco.v``, ``eco/eco.odb``, ``eco/eco.spef`` and
+``backend/chains.txt``, with make told to hold those files (``make -o``), through
+``scripts/own_checks.py --eco --only xcheck-b0 layout-checks-b0 clock-checks-b0 scan-sim-b0``
+(2 min)::
+
+   xcheck: passed (rtl and netlist, no handshake output unknown after release)
+   vt_mix: passed (SLVT 2205 of 42746 logic instances, 5.2%; with fillers and taps 33049 of 1370279, 2.4%)
+   gated_share: passed (4479 of 4718 flip-flops gated, 94.9%; 239 ungated in 46 groups)
+   clock_transition: passed (worst 65.8 ps at ss on g_lane[5].u_lane.key_q[13]$_DFF_P_/CLK, worst 55.0 ps at ff on g_lane[5].u_lane.key_q[13]$_DFF_P_/CLK, 7399 clock pins)
+   clock_skew: passed (spread core_clk 99.8 ps at ss, core_clk 70.0 ps at ff, fabric_clk 23.2 ps at ss, fabric_clk 14.5 ps at ff)
+   macro_clock_offset: passed (12 macros, -25.0 to +12.3 ps at ss, -15.9 to +14.7 ps at ff)
+   SCAN SHIFT PASS
+   own checks passed or open
+
+The figures equal those of the same checks on the 6dcc5e6 run's B0.

@@ -437,5 +437,25 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,588.7 um2 A0, 5,641.8 um2 B0
      - release_run.rst
+   * - signoff run --release for both, on the release run's build (-j 7 each, side by side, 28 min)
+     - e7e64fb
+     - SIGNOFF PASS digne_lpm (29 passed), SIGNOFF PASS digne_lpm_eco (30 passed); tag v1.0
+     - +55.1 ps A0, +54.2 ps B0
+     - 0
+     - A0 +1.3 ps FF; B0 +4.8 ps FF with 10 ps
+     - 
+     - passed
+     - 5,588.7 um2 A0, 5,641.8 um2 B0
+     - release_run.rst
+   * - B0's checks of A0's kind on the release run's B0 (checkout 1dc940c, B0's files held)
+     - 1dc940c
+     - X check, Vt mix, gated share, clock checks, scan shift: all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_run.rst
 
 Empty cells are figures that the stage does not produce.
