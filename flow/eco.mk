@@ -18,8 +18,9 @@ $(ECO)/eco.sha256: $(ECO_INPUTS) FORCE
 # a second round (flow/final_eco.tcl, as A0's last ECO, with B0's constraints and targets and the
 # clock tree kept) mends what its own extraction shows: on the sixth pass 25 scan-enable pins
 # read up to 134.4 ps at SS after the first round's detailed route.
+# Its hold target stays B0's 3 ps: the first round has already buffered every endpoint under 5 ps.
 B0_ROUND2 = FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_FROM=eco_first ECO_TO=eco ECO_CLOCK=0 \
-  ECO_SLEW_TARGET=110.0 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc
+  ECO_SLEW_TARGET=110.0 ECO_HOLD_TARGET=3.0 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc
 
 $(ECO)/eco_first_global.odb: $(ECO_INPUTS) $(ECO)/eco.sha256
 	cd $(ECO) && FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -33,7 +34,7 @@ $(ECO)/eco_first.odb: $(ECO)/eco_first_global.odb $(ECO)/eco_first_detail.sha256
 $(ECO)/eco_first.spef: $(ECO)/eco_first.odb
 
 $(ECO)/eco_second.sha256: $(ECO)/eco_first.odb $(ECO)/eco_first.spef FORCE
-	$(call stamp,$(ECO)/eco_first.odb $(ECO)/eco_first.spef flow/final_eco.tcl constraints/digne_lpm_eco_func.sdc $(ECO_SETTINGS))
+	$(call stamp,$(ECO)/eco_first.odb $(ECO)/eco_first.spef flow/final_eco.tcl flow/eco.mk constraints/digne_lpm_eco_func.sdc $(ECO_SETTINGS))
 $(ECO)/eco_global.odb: $(ECO)/eco_first.odb $(ECO)/eco_first.spef $(ECO)/eco_second.sha256
 	cd $(ECO) && $(B0_ROUND2) $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/final_eco.tcl \
 	  > eco_second.log 2>&1 || { tail -20 eco_second.log; exit 1; }

@@ -32,10 +32,15 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The target leaves 3 ps for the difference between this extraction and sign-off's (1.1 ps at
-# FF in the third pass) and for the new buffers' short wires. An endpoint is buffered only where
-# its setup slack at SS keeps 40 ps after the buffer (a BUFx2 at SS takes about 25 ps).
-set hold_target 3.0
+# A0's target is the plan's 15 ps (Digne-LPM plan, Routing and repair), for the difference between
+# this extraction and sign-off's, the new buffers' short wires and the detailed route that follows,
+# which frees every net. B0's second round sets its own (ECO_HOLD_TARGET, flow/eco.mk). An endpoint
+# is buffered only where its setup slack at SS keeps 40 ps after the buffer (a BUFx2 at SS takes
+# about 25 ps).
+set hold_target 15.0
+if {[info exists ::env(ECO_HOLD_TARGET)]} {
+  set hold_target $::env(ECO_HOLD_TARGET)
+}
 set setup_floor 40.0
 set hold_master BUFx2_ASAP7_75t_R
 

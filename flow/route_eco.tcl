@@ -141,12 +141,11 @@ report_worst_slack -min -digits 1
 # nets got no guides and stayed open after the detailed route.
 source [file join [file dirname [info script]] route_eco_wires.tcl]
 
-# The routed database already meets hold, and this round keeps every clock wire, so the margin
-# covers only the difference between this extraction and sign-off's. In the sixth pass a 15 ps
-# margin put 161 hold buffers on 153 endpoints that met hold, 351 nets lost their wires, and the
-# detailed route stopped on a pin without access (DRT-1231) on a kept net that its rip-up
-# reached.
-set hold_margin 3
+# Hold at SS and FF is repaired with the plan's 15 ps of margin (Digne-LPM plan, Routing and
+# repair): the repair times the nets that it changes without wire, and the detailed route that
+# follows frees every net (eco_detail in flow/backend.mk), so the margin covers the repair's
+# estimate, a new route of every wire and the difference between this extraction and sign-off's.
+set hold_margin 15
 repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -verbose -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -verbose

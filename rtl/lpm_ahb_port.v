@@ -109,18 +109,20 @@ module lpm_ahb_port (
         state_next = IDLE;
     endcase
 
-    // In reset an access in flight is cut and a new one is refused, both with
-    // ERROR, so that no transfer completes as OKAY without having been done.
-    // From the third reset cycle on, an access cut by the reset has had its
-    // ERROR, and the state follows from the last two address phases alone.
-    // That gives the same states and lets a power-up value leave the state
-    // flops, which a four-state gate-level simulation needs.
+    // In reset an access in flight is dropped without a response and the port
+    // turns ready, so that HREADYOUT is high (AHB-Lite: during reset every
+    // slave holds HREADYOUT high). An error response already under way ends,
+    // and a new address phase, which the bus can start only once its reset
+    // has ended while this one still runs, is refused with ERROR. From the
+    // third reset cycle on, the state follows from the last two address
+    // phases alone. That gives the same states and lets a power-up value
+    // leave the state flops, which a four-state gate-level simulation needs.
     if (reset) begin
       if (reset_long)
         state_next = start ? ERROR_FIRST : (start_q ? ERROR_SECOND : IDLE);
       else if (state == ERROR_FIRST)
         state_next = ERROR_SECOND;
-      else if (start | ~ready_out)
+      else if (start)
         state_next = ERROR_FIRST;
       else
         state_next = IDLE;
