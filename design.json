@@ -59,6 +59,7 @@
       "+test=full_default",
       "+test=reset_core",
       "+test=reset_fabric",
+      "+test=reset_fabric_ready",
       "+test=ahb",
       "+test=workload",
       "+test=order"

@@ -165,9 +165,10 @@ Legalization
 Fillers come out first. For each legalization, every placed cell except the new and resized ones
 is locked, so detailed placement can only move those, and each of them keeps a site clear on both
 sides, so that it takes no pin access from its locked neighbours. The locks come off after. Only
-the nets of new, resized or moved cells lose their wires. Then the changed nets are routed in
-detail with every other wire kept (``route_changed_nets`` of ``flow/eco_route.tcl``), antennas
-are checked (the kit's LEF has no antenna rules, so no diode is expected), and fillers go back
+the nets of new, resized or moved cells lose their wires. Then the detailed route starts from
+the kept wires with every net free to the router (``route_changed_nets`` of
+``flow/eco_route.tcl``; the route that holds the kept wires fixed is off, runs/held_route.rst),
+antennas are checked (the kit's LEF has no antenna rules, so no diode is expected), and fillers go back
 before ``global_connect``.
 
 Budget

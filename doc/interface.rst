@@ -179,7 +179,7 @@ Where requests meet
 * Register reads of counters and status during traffic: each read returns one consistent value of the register at some cycle during the access.
 * An AHB access during a core reset: completes with an ERROR response and has no effect.
 * A core reset in mid-traffic: lookups and the command in progress are dropped without results or responses, and the table becomes empty (no routes, no default route, all counters zero). Transfers offered during the reset are not taken. The first lookup or command after the reset ends is taken normally, and a lookup then misses.
-* A fabric reset in mid-traffic: the AHB side returns to idle. An access in progress is either done entirely or not at all, and is never repeated later. If it is still waiting for its response it ends with ERROR, which then does not tell whether it was done. For four core cycles after the fabric reset ends the core side still acts on nothing, because the request toggle falls a few fabric cycles into the reset. The core side and the table are unaffected.
+* A fabric reset in mid-traffic: the AHB side returns to idle. An access in progress is either done entirely or not at all, and is never repeated later. An access still waiting for its response gets none, and ``ahb_hreadyout`` is high from the second cycle of the reset's effect until the reset ends. An address phase in the two cycles after the pin rises, while the reset is still in effect, ends with ERROR. For four core cycles after the fabric reset ends the core side still acts on nothing, because the request toggle falls a few fabric cycles into the reset. The core side and the table are unaffected.
 * The first access after either reset ends is carried out normally.
 
 Register port

@@ -206,7 +206,7 @@ Clocks, resets and test
 * ``core_clk`` (893 MHz) clocks everything but the AHB side of the register port, which runs on ``fabric_clk`` (400 MHz). The two are asynchronous. In scan shift both run at 100 MHz.
 * Every flip-flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each domain's reset comes from a two-flop synchronizer (``lpm_reset_sync``), bypassed to the pin in ``scan_mode``. A third synchronizer brings the fabric reset into the core domain for the register bridge.
 * A core reset empties the table (root, default route register, high-water counter, free list, quarantine) and drops lookups in flight and the command in progress without results. ``lookup_ready``, ``update_ready``, ``result_valid`` and ``response_valid`` are each gated by the synchronized core reset after their flops, so no handshake completes in a cycle in which the core is in reset.
-* The register bridge uses a request toggle from the AHB side and an acknowledge toggle from the core side, each through a two-flop synchronizer (``lpm_sync``), with the address, data and response held steady across the handshake. The synchronizers have no reset. While the core is in reset, or the fabric reset is seen in the core domain, the core side loads its acknowledge and its record of the last request from the synchronized request and acts on nothing, so an access raised before or during a reset is never replayed after it, and one raised during a core reset ends with ERROR. A fabric reset clears the AHB side and holds the request toggle low.
+* The register bridge uses a request toggle from the AHB side and an acknowledge toggle from the core side, each through a two-flop synchronizer (``lpm_sync``), with the address, data and response held steady across the handshake. The synchronizers have no reset. While the core is in reset, or the fabric reset is seen in the core domain, the core side loads its acknowledge and its record of the last request from the synchronized request and acts on nothing, so an access raised before or during a reset is never replayed after it, and one raised during a core reset ends with ERROR. A fabric reset returns the AHB side to idle, drops an access that waits for its response without answering it, and holds the request toggle low.
 * Register groups with a load enable are clocked through ``lpm_clock_gate``, a wrapper of the kit's ICG cell (ICGx1 from synthesis, sized before the clock tree) whose test enable is ``scan_en``. Synthesis gates any remaining enabled register the same way. At least 80% of flip-flops are expected to be gated.
 * A clock gate sees its clock about 130 ps before the flops that it drives, and its enable needs about 75 ps of setup at SS, so a load that settles late in the cycle does not go to a gate. Such groups have a gate that opens for the whole window in which the load can come, and the load selects the data in front of each flop (attribute ``data_enable``, which synthesis leaves as a multiplexer). This applies to the lanes' slot registers and the request registers (window: lane idle or in stage C), the result register and its priority (window: any lane done), and the three groups loaded from a port handshake: the dispatcher's input register (window: ``lookup_ready``'s flop), the update engine's command register (window: idle) and the AHB address register (window: ``HREADYOUT``'s flop). No port path then ends on a clock gate.
 * State registers keep their RTL encoding in synthesis. The AHB port's state logic takes the reset as an input, and a one-hot recoding left power-up codes that no transition leaves.
@@ -231,7 +231,7 @@ Routing and repair
 
 Signals route on M1 to M7 after the tree and hold repair. Before the detailed route, transitions, setup and hold are repaired in two passes on the global-route estimate, which is the one that follows the routed extraction, with margins of 20% of the transition limit, 10 ps of setup and 15 ps of hold (runs/correlation.rst). Every extraction sets the kit's via resistances on the cut layers first (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7), as sign-off does before its own, and reads the same slack as sign-off.
 
-One post-route repair round follows on the routed extraction: clock drivers and port-register clocks as above, midpoint buffers for loads over 150 ps at SS in clusters of at most 12 loads within 40 um, then transitions with a 10% margin, setup at SS with 15 ps of margin and hold at SS and FF with 15 ps. A last ECO buffers what that round's own extraction still shows. Both lock the cells they leave unchanged while legalizing, take wires off only the nets whose cells are new, resized or moved, and route those nets in detail with every other wire kept, the clock tree's non-default rules taken off so that the router does not read the kept clock wires against them.
+One post-route repair round follows on the routed extraction: clock drivers and port-register clocks as above, midpoint buffers for loads over 150 ps at SS in clusters of at most 12 loads within 40 um, then transitions with a 10% margin, setup at SS with 15 ps of margin and hold at SS and FF with 15 ps. A last ECO buffers what that round's own extraction still shows, with the same 15 ps hold target. Both lock the cells they leave unchanged while legalizing and take wires off only the nets whose cells are new, resized or moved. The detailed route that follows starts from the kept wires but leaves every net free to the router, because a route that held them fixed drew new wires closer than the corner-to-corner spacing on M2 and M3 without reporting it (runs/held_route.rst). The clock tree's non-default rules come off first, so that the router does not read the kept clock wires against them.
 
 The macro model
 ---------------
@@ -241,7 +241,7 @@ The kit's simulation model of fakeram7_2048x39 ORs each write into the old word,
 Floorplan
 ---------
 
-The outline follows from the synthesized area: core area = (standard cells + macros) / 0.52, with an aspect of 1.25:1 and the long side north. At ``LANES`` = 14 the frozen RTL synthesizes to 4,181.0 um2 of standard cells and the twelve macros take 12 x 20.33 x 166.6 = 40,644 um2, so the core is 86,239 um2, or 328.27 x 262.71 um, and the die 332.59 x 267.03 um (88,810 um2). The die adds a margin of 2.16 um (40 sites, 8 rows) on every side.
+The outline follows from the synthesized area: core area = (standard cells + macros) / 0.52, with an aspect of 1.25:1 and the long side north. At ``LANES`` = 14 the RTL of the first freeze (commit 9559f2c) synthesized to 4,181.0 um2 of standard cells and the twelve macros take 12 x 20.33 x 166.6 = 40,644 um2, so the core is 86,239 um2, or 328.27 x 262.71 um, and the die 332.59 x 267.03 um (88,810 um2). The die adds a margin of 2.16 um (40 sites, 8 rows) on every side.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +359,7 @@ The first synthesis gave 26,070, 30,189 and 33,910 cells at ``LANES`` 10, 12 and
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9559f2c. Its last changes came from the first routed database and the first full sign-off run: data enables behind early-opening clock gates for the loads that settle late (the worst setup paths ended on gate enables), state registers kept in their RTL encoding, and the AHB port's state logic made to leave a power-up value during reset (gate-level simulation).
+The RTL is frozen at commit 19cd224. Its last change keeps ``ahb_hreadyout`` high during a fabric reset. The changes before it came from the first routed database and the first full sign-off run: data enables behind early-opening clock gates for the loads that settle late (the worst setup paths ended on gate enables), state registers kept in their RTL encoding, and the AHB port's state logic made to leave a power-up value during reset (gate-level simulation). The core and die below were fixed at the first freeze (Floorplan), and the floorplan keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -367,10 +367,10 @@ The RTL is frozen at commit 9559f2c. Its last changes came from the first routed
    * - item
      - value
    * - synthesized cells (``LANES`` 14)
-     - 34,131
+     - 34,505
    * - synthesized standard-cell area
-     - 4,181.0 um2 (44,423 um2 with the macros)
-   * - core at 52% utilization and 1.25:1
+     - 4,234.0 um2 (44,476 um2 with the macros)
+   * - core at 52% utilization and 1.25:1 (51.6% at this freeze)
      - 328.27 x 262.71 um, 86,239 um2
    * - die with the 2.16 um margin
      - 332.59 x 267.03 um, 88,810 um2

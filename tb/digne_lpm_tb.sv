@@ -2256,6 +2256,185 @@ module digne_lpm_tb;
     `CHECK(lookups_in_resets > 0 && results_in_resets > 0, "lookups stopped while the fabric was in reset")
   endtask
 
+  // FABRIC RESET WITH AN ACCESS WAITING
+  // Reset pin and slave outputs at each rising fabric edge of a round.
+  bit   edge_record = 1'b0;
+  bit   edge_pin[$];
+  bit   edge_start[$];
+  logic edge_readyout[$];
+  logic edge_resp[$];
+
+  always @(posedge fabric_clk)
+    if (edge_record) begin
+      edge_pin.push_back(fabric_rst_n);
+      edge_start.push_back(ahb_hsel && ahb_htrans[1] && ahb_hready === 1'b1);
+      edge_readyout.push_back(ahb_hreadyout);
+      edge_resp.push_back(ahb_hresp);
+    end
+
+  task automatic test_reset_fabric_ready();
+    int        id;
+    int        id_first;
+    int        cycles;
+    int        fewest_waits = 1000;
+    int        most_waits = 0;
+    int        slowest[2] = '{0, 0};
+    int        rounds[2] = '{0, 0};
+    int        dropped[2] = '{0, 0};
+    int        written = 0;
+    int        start;
+    int        fall;
+    int        rise;
+    int        answer;
+    int        bad;
+    bit        write;
+    bit [31:0] value_before;
+    bit [31:0] value_during;
+    bit [31:0] value_after;
+    bit [31:0] value;
+    string     what;
+
+    anchors.delete();
+    for (int index = 0; index < 4; index++)
+      anchors.push_back(random64());
+    lookup_stream = STREAM_RANDOM;
+    lookup_gap_percent = 10;
+    result_ready_mode = READY_RANDOM;
+    result_ready_percent = 80;
+
+    // undisturbed accesses give the data phase length
+    for (int count = 0; count < 32; count++) begin
+      write = count % 2;
+      id = ahb_submit(write, REG_SCRATCH, 32'h0C0C_0000 + 32'(count));
+      ahb_wait(id);
+      `CHECK(!ahb_error[id] && !ahb_aborted[id], "undisturbed SCRATCH access did not complete with OKAY")
+      cycles = ahb_waits[id] + 1;
+      if (cycles > slowest[write])
+        slowest[write] = cycles;
+      if (ahb_waits[id] < fewest_waits)
+        fewest_waits = ahb_waits[id];
+      if (ahb_waits[id] > most_waits)
+        most_waits = ahb_waits[id];
+    end
+    note($sformatf("undisturbed SCRATCH access: %0d to %0d wait states, data phase up to %0d cycles for a read and %0d for a write",
+                   fewest_waits, most_waits, slowest[0], slowest[1]));
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int cycle = 1; cycle <= slowest[kind]; cycle++)
+        for (int pulse = 4; pulse <= 8; pulse++) begin
+          write = kind;
+          what = $sformatf("SCRATCH %0s, fabric reset in data cycle %0d for %0d cycles",
+                           write ? "write" : "read", cycle, pulse);
+          value_before = random64()[31:0];
+          value_during = ~value_before;
+          value_after = {value_before[31:16], ~value_before[15:0]};
+          while (command_queue.size() < 4)
+            push_random_command();
+          write_register(REG_SCRATCH, value_before);
+
+          edge_pin.delete();
+          edge_start.delete();
+          edge_readyout.delete();
+          edge_resp.delete();
+          edge_record = 1'b1;
+          id = ahb_submit(write, REG_SCRATCH, value_during);
+          while (!ahb_start_time.exists(id))
+            @(fabric_step);
+
+          // The pin falls late in data cycle `cycle` and rises late in the
+          // cycle after the pulse, so exactly `pulse` rising edges see it low.
+          fabric_cycles(cycle - 1);
+          #(0.001 * random_range(20, 1230));
+          fabric_rst_n = 1'b0;
+          fabric_cycles(pulse);
+          #(0.001 * random_range(20, 1230));
+          fabric_rst_n = 1'b1;
+
+          // first access after the reset
+          id_first = ahb_submit(1'b0, REG_SCRATCH, '0);
+          ahb_wait(id_first);
+          edge_record = 1'b0;
+
+          start = -1;
+          fall = -1;
+          rise = -1;
+          foreach (edge_pin[index]) begin
+            if (start < 0 && edge_start[index])
+              start = index;
+            if (fall < 0 && !edge_pin[index])
+              fall = index;
+            if (fall >= 0 && rise < 0 && edge_pin[index])
+              rise = index;
+          end
+          if (start < 0 || fall - start != cycle || rise - fall != pulse)
+            abort($sformatf("%0s: address phase at edge %0d, pin low from edge %0d to %0d", what, start, fall, rise));
+
+          // An answer up to edge fall + 2 is the port's own, made before the
+          // reset reached its logic.
+          answer = -1;
+          for (int index = start + 1; index <= fall + 2; index++)
+            if (answer < 0 && edge_readyout[index] === 1'b1)
+              answer = index;
+          bad = -1;
+          for (int index = start + 1; index <= fall + 2; index++)
+            if (bad < 0 && edge_resp[index] !== 1'b0)
+              bad = index;
+          `CHECK(bad < 0, $sformatf("%0s: HRESP %b in data cycle %0d, before the reset took effect",
+                                    what, edge_resp[bad], bad - start))
+
+          // The second synchronizer flop falls at edge fall + 1. The check
+          // starts with the cycle ending at edge fall + 3, the second of the
+          // reset's effect and the first whose outputs the reset sets. The
+          // effect lasts until the second flop rises at edge rise + 1, and
+          // the fabric monitor checks the idle bus from there.
+          bad = -1;
+          for (int index = fall + 3; index <= rise + 1; index++)
+            if (bad < 0 && !(edge_readyout[index] === 1'b1 && edge_resp[index] === 1'b0))
+              bad = index;
+          `CHECK(bad < 0, $sformatf("%0s: HREADYOUT %b HRESP %b in cycle %0d of the reset's effect", what,
+                                    edge_readyout[bad], edge_resp[bad], bad - fall - 1))
+
+          // A late answer for the dropped access would end the new one early.
+          // One cycle is allowed for a clock phase that the measurement missed.
+          value = ahb_read_data[id_first];
+          `CHECK(!ahb_error[id_first] && !ahb_aborted[id_first],
+                 $sformatf("%0s: first access after the reset failed", what))
+          `CHECK(ahb_waits[id_first] >= fewest_waits - 1,
+                 $sformatf("%0s: first access after the reset ended after %0d wait states, undisturbed ones take %0d",
+                           what, ahb_waits[id_first], fewest_waits))
+
+          // done entirely or not at all, and never repeated
+          if (write) begin
+            `CHECK(value == value_before || value == value_during,
+                   $sformatf("%0s: SCRATCH 0x%08h, expected 0x%08h or 0x%08h", what, value, value_before, value_during))
+            `CHECK(answer < 0 || value == value_during,
+                   $sformatf("%0s: write answered OKAY before the reset was lost", what))
+          end
+          else
+            `CHECK(value == value_before,
+                   $sformatf("%0s: SCRATCH read 0x%08h, expected 0x%08h", what, value, value_before))
+          core_cycles(80);
+          expect_register(REG_SCRATCH, value, {what, ": SCRATCH some time after the reset"});
+          write_register(REG_SCRATCH, value_after);
+          expect_register(REG_SCRATCH, value_after, {what, ": SCRATCH after a new write"});
+          core_cycles(80);
+          expect_register(REG_SCRATCH, value_after, {what, ": SCRATCH some time after the new write"});
+
+          rounds[kind]++;
+          if (answer < 0) begin
+            dropped[kind]++;
+            if (value == value_during)
+              written++;
+          end
+        end
+
+    note($sformatf("reads: %0d rounds, %0d with the access still waiting when the reset took effect",
+                   rounds[0], dropped[0]));
+    note($sformatf("writes: %0d rounds, %0d with the access still waiting when the reset took effect, %0d of these done",
+                   rounds[1], dropped[1], written));
+    `CHECK(dropped[0] > 0 && dropped[1] > 0, "no round reset the port while its access was waiting")
+  endtask
+
   // AHB
   task automatic test_ahb();
     bit [31:0] value;
@@ -2736,17 +2915,18 @@ module digne_lpm_tb;
 
     // about twice the simulated time of a passing run
     case (test_name)
-      "basic":        watchdog_ns = 40000.0;
-      "dr":           watchdog_ns = 40000.0;
-      "random":       watchdog_ns = 400000.0;
-      "full":         watchdog_ns = 1300000.0;
-      "full_default": watchdog_ns = 1300000.0;
-      "reset_core":   watchdog_ns = 20000.0;
-      "reset_fabric": watchdog_ns = 20000.0;
-      "ahb":          watchdog_ns = 200000.0;
-      "workload":     watchdog_ns = 550000.0;
-      "order":        watchdog_ns = 650000.0;
-      default:        abort($sformatf("unknown test '%0s'", test_name));
+      "basic":              watchdog_ns = 40000.0;
+      "dr":                 watchdog_ns = 40000.0;
+      "random":             watchdog_ns = 400000.0;
+      "full":               watchdog_ns = 1300000.0;
+      "full_default":       watchdog_ns = 1300000.0;
+      "reset_core":         watchdog_ns = 20000.0;
+      "reset_fabric":       watchdog_ns = 20000.0;
+      "reset_fabric_ready": watchdog_ns = 70000.0;
+      "ahb":                watchdog_ns = 200000.0;
+      "workload":           watchdog_ns = 550000.0;
+      "order":              watchdog_ns = 650000.0;
+      default:              abort($sformatf("unknown test '%0s'", test_name));
     endcase
     note($sformatf("seed %0d, core period %0.4f ns, fabric period %0.4f ns", seed, core_period, fabric_period));
 
@@ -2779,16 +2959,17 @@ module digne_lpm_tb;
     core_cycles(2);
 
     case (test_name)
-      "basic":        test_basic();
-      "dr":           test_dr();
-      "random":       test_random(700);
-      "full":         test_full();
-      "full_default": test_full_default();
-      "reset_core":   test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "ahb":          test_ahb();
-      "workload":     test_workload();
-      "order":        test_order();
+      "basic":              test_basic();
+      "dr":                 test_dr();
+      "random":             test_random(700);
+      "full":               test_full();
+      "full_default":       test_full_default();
+      "reset_core":         test_reset_core();
+      "reset_fabric":       test_reset_fabric();
+      "reset_fabric_ready": test_reset_fabric_ready();
+      "ahb":                test_ahb();
+      "workload":           test_workload();
+      "order":              test_order();
       default: ;
     endcase
     finish_run();
