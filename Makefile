@@ -23,7 +23,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # A stage that fails leaves no output behind to pass for a finished one.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest def-patches-selftest bitcount trial model bench ci signoff signoff-a0 signoff-b0 clean FORCE
+.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest def-patches-selftest bitcount trial model bench bench-measure ci signoff signoff-a0 signoff-b0 clean FORCE
 all: place
 
 # STAMPS
@@ -170,6 +170,31 @@ model:
 
 bench:
 	$(SIGNOFF) run signoff/digne_lpm.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
+
+# MEASUREMENT RUNS
+# One run of the testbench outside sign-off's bench list, for the measurements of
+# runs/command_times.rst. BENCH_TEST=workload with BENCH_LANES gives the lookup rate at another
+# lane count; the testbench passes LANES to the design.
+BENCH_TEST  ?= command_times
+BENCH_LANES ?= $(LANES)
+BENCH_SEED  ?= 1
+BENCH_BUILD  = build/bench_lanes$(BENCH_LANES)
+BENCH_FILES  = tb/fakeram7_2048x39_model.v tb/cells/ICGx1_ASAP7_75t_R.v \
+  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tb/digne_lpm_tb.sv
+
+bench-measure:
+	rm -rf $(BENCH_BUILD) && mkdir -p $(BENCH_BUILD)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module digne_lpm_tb -GLANES=$(BENCH_LANES) \
+	  --Mdir $(BENCH_BUILD) -o bench --x-initial unique --x-assign unique --output-groups 4 \
+	  --output-split-cfuncs 1000 -Irtl $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1 \
+	  || { tail -20 $(BENCH_BUILD)/verilator.log; exit 1; }
+	$(MAKE) -s -C $(BENCH_BUILD) -f Vdigne_lpm_tb.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(BENCH_BUILD)/compile.log 2>&1 \
+	  || { tail -20 $(BENCH_BUILD)/compile.log; exit 1; }
+	$(BENCH_BUILD)/bench +verilator+seed+$(BENCH_SEED) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=1.1198 \
+	  > $(BENCH_BUILD)/$(BENCH_TEST)_$(BENCH_SEED).log 2>&1; \
+	grep -v '^\[' $(BENCH_BUILD)/$(BENCH_TEST)_$(BENCH_SEED).log | tail -3; \
+	grep -q '^BENCH PASS' $(BENCH_BUILD)/$(BENCH_TEST)_$(BENCH_SEED).log
 
 ci: bench mutant-proofs mutant-proofs-selftest def-patches-selftest gpl early fpcheck fpcheck-selftest
 

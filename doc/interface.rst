@@ -81,7 +81,7 @@ Lookup and result
 
 A route matches a key when its first *length* bits equal the key's. The result names the matching route of greatest length. The default route (length 0) matches every key. With no matching route the result is a miss: ``result_hit`` low and ``result_slot`` 0.
 
-Results may return in another order than their lookups, so the tag is the only link between them. Without bank contention a lookup of n memory reads has its result valid in cycle 3n + 3 after its transfer, and never later than 3n + 4. A lookup reads one slot for each tree node on its path, one for the leaf route, and one for each covering route that it falls back to. ``lookup_ready`` stays low while the input register holds a lookup that has no free lane, and while ``result_ready`` holds back every lane's result. At most one lookup is taken every two cycles.
+Results may return in another order than their lookups, so the tag is the only link between them. Without bank contention a lookup of n memory reads has its result valid in cycle 3n + 3 after its transfer, and never later than 3n + 4. A lookup reads one slot for each tree node on its path, one for the leaf route, and one for each covering route that it falls back to. ``lookup_ready`` is low while the input register holds a lookup that has no free lane, as when ``result_ready`` holds back every lane's result. With ``result_ready`` low the slice takes at most LANES + 2 lookups (LANES as in CONFIG): one in each lane, one in the result register and one in the input register. At most one lookup is taken every two cycles.
 
 Update command and response
 ---------------------------
@@ -165,19 +165,19 @@ Update command and response
 
 A route is identified by its length and its first *length* bits. A length above 64 answers absent and changes nothing. Length 0 addresses the default route, which takes a slot like any other route. The slot that an insert reports stays the route's slot until the route is deleted, and is the slot that lookups and finds report for it.
 
-Commands are executed one at a time, in order, and each has exactly one response, in the same order. The next command is taken once the previous response has been accepted. A command's time depends on the table. A find or an insert that covers no existing route takes about 3 cycles per tree level. Every delete, and every insert whose prefix is a prefix of existing routes, sweeps every allocated slot at about 3.5 to 4 cycles per slot, so it can take up to about 33,000 cycles in a full table.
+Commands are executed one at a time, in order, and each has exactly one response, in the same order. The next command is taken once the previous response has been accepted. A command's time depends on the table. A find of n reads takes 3n + 6 cycles, and an insert that sweeps nothing up to about twice that. The default route's commands never sweep. Any other delete that removes a route sweeps every allocated slot, and so does an insert that adds a prefix of present routes, or a route that extends a present route with zero bits only (10.1.0.0/24 where 10.1.0.0/20 is present). A sweep takes about 3.5 cycles per slot and 9 more for each route whose covering route it changes, so in a full table it takes about 29,000 cycles, and 102,000 when it changes the covering route of all the other routes. With a lookup offered in every cycle a command takes up to about 40% longer, not counting the waits for lookups in flight below, and a full-table sweep about 37,000 or 125,000 cycles.
 
-The table holds 8,192 routes, the default route included. Insert answers full only when 8,192 routes are present. A slot freed by a delete is not reused until every lookup that was in flight at the delete has delivered its result at the port. If a new route needs a slot while all free slots are still held this way, the insert waits for them rather than answering full. An insert or delete also waits, before it changes anything that lookups can see, until every lookup that was in flight at the previous command's last change has delivered its result, and a delete that moves a tree node waits the same way before the move. Commands can therefore stall while ``result_ready`` is low, so the receiver of results must never hold ``result_ready`` low while it waits for an update response.
+The table holds 8,192 routes, the default route included. Insert answers full only when 8,192 routes are present. A slot freed by a delete is not reused until every lookup that was in flight at the delete has delivered its result at the port. If a new route needs a slot while all free slots are still held this way, the insert waits for them rather than answering full. An insert or delete also waits, before it changes anything that lookups can see, until every lookup that was in flight at the previous command's last change has delivered its result, and a delete that moves a tree node into the slot of the node that it spliced out waits, before that move, until every lookup that was in flight at the splice has delivered its result. Commands can therefore stall while ``result_ready`` is low, so ``result_ready`` must never wait for an update response. Holding it low for a bounded time only delays the command.
 
 Where requests meet
 -------------------
 
-* A lookup and an update on the same route: the lookup's result is the answer of the table either before or after the update, never another. When a lookup overlaps several updates, its result is the answer of the table at some moment between its transfer and its result.
+* A lookup and an update on the same route: the lookup's result is the answer of the table either before or after the update, never another. When a lookup overlaps several updates, its result is the answer of the table at some moment between its transfer and its result. An insert or delete that sweeps changes the answers key by key: each key's answer changes at most once, between the command's transfer and its response, and different keys can change at different moments.
 * A result that names a slot stays valid for the route that held the slot when the lookup was taken: that slot is not given to another route until the result has been accepted.
 * Two updates: they are executed in command order.
 * Lookups among themselves: independent, and their results may be reordered.
 * Register reads of counters and status during traffic: each read returns one consistent value of the register at some cycle during the access.
-* An AHB access during a core reset: completes with an ERROR response and has no effect.
+* An AHB access during a core reset: completes with an ERROR response and has no effect. An access whose request reaches the core side after the reset has ended, as one whose address phase ends in about the last 7.2 ns of the reset (two fabric cycles and two core cycles) does, is carried out normally.
 * A core reset in mid-traffic: lookups and the command in progress are dropped without results or responses, and the table becomes empty (no routes, no default route, all counters zero). Transfers offered during the reset are not taken. The first lookup or command after the reset ends is taken normally, and a lookup then misses.
 * A fabric reset in mid-traffic: the AHB side returns to idle. An access in progress is either done entirely or not at all, and is never repeated later. An access still waiting for its response gets none, and ``ahb_hreadyout`` is high from the second cycle of the reset's effect until the reset ends. An address phase in the two cycles after the pin rises, while the reset is still in effect, ends with ERROR. For four core cycles after the fabric reset ends the core side still acts on nothing, because the request toggle falls a few fabric cycles into the reset. The core side and the table are unaffected.
 * The first access after either reset ends is carried out normally.
@@ -233,7 +233,7 @@ Register port
      - out
      - ERROR when high
 
-The port is an AHB-Lite slave on ``fabric_clk``. An access starts in a cycle with ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high. Its data phase holds ``ahb_hreadyout`` low while the access crosses to the core clock and back, which takes a few cycles of each clock. A transfer that is not a word, or whose address is not word aligned, or that arrives while the core is in reset, ends with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high) and has no effect. A read of an unmapped address returns 0, and a write to it or to a read-only register is ignored, both with an OKAY response.
+The port is an AHB-Lite slave on ``fabric_clk``. An access starts in a cycle with ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high. Its data phase holds ``ahb_hreadyout`` low while the access crosses to the core clock and back, which takes a few cycles of each clock. A transfer that is not a word, or whose address is not word aligned, or whose request reaches the core side while the core is in reset, ends with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high) and has no effect. A read of an unmapped address returns 0, and a write to it or to a read-only register is ignored, both with an OKAY response.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -253,7 +253,7 @@ The port is an AHB-Lite slave on ``fabric_clk``. An access starts in a cycle wit
    * - 0x008
      - STATUS
      - RO
-     - bit 0 update in progress, bit 1 a non-default route present, bit 2 default route present
+     - bit 0 a command is executing (set by the clock edge that takes the command, cleared by the edge that raises ``response_valid``), bit 1 a non-default route present, bit 2 default route present
    * - 0x00C
      - ROUTE_COUNT
      - RO
@@ -316,7 +316,7 @@ Scan
      - in
      - test mode; bypasses the reset synchronizers
 
-In operation both scan controls are held low, and the scan ports carry nothing; their budgets there are 400 ps in and out against the core clock (``scan_in[11]`` against the fabric clock), those of the update and response ports. Shift runs both clocks at 100 MHz, with 2.0 ns budgets on every port.
+``scan_in`` is ignored while ``scan_en`` is low. In operation both scan controls are held low, and the scan ports carry nothing; their budgets there are 400 ps in and out against the core clock (``scan_in[11]`` against the fabric clock), those of the update and response ports. Shift runs both clocks at 100 MHz, with 2.0 ns budgets on every port.
 
 North-edge pin order
 --------------------

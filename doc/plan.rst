@@ -198,7 +198,7 @@ Latency and throughput
 
 The lookup transfer happens in cycle 0 and the dispatcher holds the lookup at the end of it. In cycle 1 the dispatcher starts the lowest idle lane, which loads key and tag and, in the same cycle, loads its request register with the root link. Read k then occupies R in cycle 3k - 1 and M in cycle 3k. After the last read (cycle 3n) the lane decides in cycle 3n + 1, the collector moves the result in cycle 3n + 2, and ``result_valid`` is high in cycle 3n + 3. A bank wait adds its cycles to this.
 
-A lane is held for about 3n + 4 cycles per lookup, so twelve lanes give about one 20-read lookup every 5.3 cycles before bank contention. The four banks give the lanes three cycles in four each, and the fourth when the engine leaves it idle. The workload run of the testbench measures the real figure, and the goal is at most 8.0 cycles per lookup at 20 reads or more.
+A lane is held for about 3n + 4 cycles per lookup, so twelve lanes give about one 20-read lookup every 5.3 cycles before bank contention. The four banks give the lanes three cycles in four each, and the fourth when the engine leaves it idle. The workload run of the testbench measures the real figure, and the goal is at most 8.0 cycles per lookup at 20 reads or more. On the workload's 22.2 reads per lookup the goal holds for ``LANES`` 11 to 14, which give 7.9, 7.5, 7.2 and 7.0 cycles, and ``LANES`` 10 gives 8.3. Bank waits grow with the lane count, from 83 lane cycles per lookup at 10 lanes to 99 at 14.
 
 Clocks, resets and test
 -----------------------
@@ -206,7 +206,7 @@ Clocks, resets and test
 * ``core_clk`` (893 MHz) clocks everything but the AHB side of the register port, which runs on ``fabric_clk`` (400 MHz). The two are asynchronous. In scan shift both run at 100 MHz.
 * Every flip-flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset. Each domain's reset comes from a two-flop synchronizer (``lpm_reset_sync``), bypassed to the pin in ``scan_mode``. A third synchronizer brings the fabric reset into the core domain for the register bridge.
 * A core reset empties the table (root, default route register, high-water counter, free list, quarantine) and drops lookups in flight and the command in progress without results. ``lookup_ready``, ``update_ready``, ``result_valid`` and ``response_valid`` are each gated by the synchronized core reset after their flops, so no handshake completes in a cycle in which the core is in reset.
-* The register bridge uses a request toggle from the AHB side and an acknowledge toggle from the core side, each through a two-flop synchronizer (``lpm_sync``), with the address, data and response held steady across the handshake. The synchronizers have no reset. While the core is in reset, or the fabric reset is seen in the core domain, the core side loads its acknowledge and its record of the last request from the synchronized request and acts on nothing, so an access raised before or during a reset is never replayed after it, and one raised during a core reset ends with ERROR. A fabric reset returns the AHB side to idle, drops an access that waits for its response without answering it, and holds the request toggle low.
+* The register bridge uses a request toggle from the AHB side and an acknowledge toggle from the core side, each through a two-flop synchronizer (``lpm_sync``), with the address, data and response held steady across the handshake. The synchronizers have no reset. While the core is in reset, or the fabric reset is seen in the core domain, the core side loads its acknowledge and its record of the last request from the synchronized request and acts on nothing, so an access raised before or during a reset is never replayed after it, and one whose request reaches the core side during a core reset ends with ERROR. A fabric reset returns the AHB side to idle, drops an access that waits for its response without answering it, and holds the request toggle low.
 * Register groups with a load enable are clocked through ``lpm_clock_gate``, a wrapper of the kit's ICG cell (ICGx1 from synthesis, sized before the clock tree) whose test enable is ``scan_en``. Synthesis gates any remaining enabled register the same way. At least 80% of flip-flops are expected to be gated.
 * A clock gate sees its clock about 130 ps before the flops that it drives, and its enable needs about 75 ps of setup at SS, so a load that settles late in the cycle does not go to a gate. Such groups have a gate that opens for the whole window in which the load can come, and the load selects the data in front of each flop (attribute ``data_enable``, which synthesis leaves as a multiplexer). This applies to the lanes' slot registers and the request registers (window: lane idle or in stage C), the result register and its priority (window: any lane done), and the three groups loaded from a port handshake: the dispatcher's input register (window: ``lookup_ready``'s flop), the update engine's command register (window: idle) and the AHB address register (window: ``HREADYOUT``'s flop). No port path then ends on a clock gate.
 * State registers keep their RTL encoding in synthesis. The AHB port's state logic takes the reset as an input, and a one-hot recoding left power-up codes that no transition leaves.

@@ -457,5 +457,15 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 
      - 
      - release_run.rst
+   * - command times, held lookups, AHB at the end of a core reset, lookup rate at LANES 10 to 14 (``make bench-measure``)
+     - 19cd224 (RTL)
+     - RTL simulation: full-table sweep 28,704 to 28,828 cycles alone, 36,414 to 36,562 with lookups; 0/1 over the table 101,660 and up to 124,989; LANES + 2 lookups held; workload 8.27 to 8.33 cycles per lookup at LANES 10, 7.00 to 7.09 at 14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - command_times.rst
 
 Empty cells are figures that the stage does not produce.

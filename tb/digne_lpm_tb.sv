@@ -6,7 +6,7 @@
     if (!(condition)) fail(message); \
   end
 
-module digne_lpm_tb;
+module digne_lpm_tb #(parameter int LANES = 14);
 
   // DESIGN CONSTANTS
   localparam int CAPACITY = 8192;
@@ -98,7 +98,7 @@ module digne_lpm_tb;
   logic        other_slave_wait = 1'b0;
   assign ahb_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
 
-  digne_lpm dut (
+  digne_lpm #(.LANES(LANES)) dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .fabric_clk      (fabric_clk),
@@ -2901,6 +2901,244 @@ module digne_lpm_tb;
     bank_symmetry();
   endtask
 
+  // COMMAND TIMES
+  // Measurement mode, kept out of the bench list. It prints the cycles from
+  // each command's transfer to its response, alone and with a lookup offered
+  // in every cycle, the lookups taken while results are held, and the AHB
+  // response to accesses around the end of a core reset.
+
+  // Inserts /64 routes below 0/1 in descending key order until the table
+  // holds `target` routes. Bits 62:50 differ between them, so no route covers
+  // another.
+  task automatic fill_below_zero(int target);
+    int        pushed = 0;
+    bit [63:0] key;
+    while (route_count() + pushed < target) begin
+      key = {1'b0, 13'(CAPACITY - 1 - pushed), 50'(random64())};
+      fill_keys.push_back(key);
+      void'(push_command(OP_INSERT, key, 64));
+      pushed++;
+    end
+    load_table();
+    note($sformatf("filled to %0d routes below 0/1, core cycle %0d", route_count(), core_cycle));
+  endtask
+
+  function automatic bit [63:0] fresh_key_below_zero();
+    bit [63:0] key;
+    do
+      key = random64() & ~(64'd1 << 63);
+    while (slot_of_route.exists(route_of(key, 64)));
+    return key;
+  endfunction
+
+  // Routes whose cover is `route`: longer routes below it with no present
+  // route of a length between.
+  function automatic int routes_covered(route_t route);
+    int count = 0;
+    int length = route_length(route);
+    if (length == 0)
+      return 0;
+    foreach (present_routes[index]) begin
+      route_t other = present_routes[index];
+      bit     between = 1'b0;
+      if (route_length(other) <= length || !route_matches(route, route_prefix(other)))
+        continue;
+      for (int middle = length + 1; middle < route_length(other) && !between; middle++)
+        between = slot_of_route.exists(route_of(route_prefix(other), middle));
+      if (!between)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Reads are those of a lookup on the key before the command: the walk to
+  // the leaf and its cover fallbacks.
+  task automatic time_command(string name, bit [1:0] op, bit [63:0] key, int length);
+    route_t route = route_of(key, length);
+    int     reads = expected_reads(key);
+    int     covers = op == OP_DELETE ? routes_covered(route) : 0;
+    int     id = commands_pushed;
+    longint lookups_start = lookups_taken;
+    longint cycles;
+    int     status;
+    int     slot;
+    run_command(op, key, length, status, slot, 400000);
+    if (op == OP_INSERT)
+      covers = routes_covered(route);
+    cycles = command_response_cycle[id] - command_accept_cycle[id];
+    note($sformatf("%0s %0s: %0d cycles, status %0d, %0d slots allocated, %0d covers rewritten, %0d reads, %0.2f cycles per read, %0.3f per slot, %0d lookups taken",
+                   name, route_name(route), cycles, status, slots_ever_used, covers, reads, real'(cycles) / real'(reads),
+                   real'(cycles) / real'(slots_ever_used), lookups_taken - lookups_start));
+  endtask
+
+  // A lookup offered in every cycle, on random keys below 0/1 or on the
+  // prefixes of present routes, which walk to the deepest leaves.
+  task automatic full_rate_lookups(bit on, bit route_keys = 1'b0);
+    if (on) begin
+      stream_keys.delete();
+      foreach (present_routes[index])
+        if (index % 4 == 0)
+          stream_keys.push_back(route_prefix(present_routes[index]));
+      range_base = 64'd0;
+      range_length = 1;
+      lookup_gap_percent = 0;
+      result_ready_mode = READY_HIGH;
+      lookup_stream = route_keys ? STREAM_LIST : STREAM_RANGE;
+      core_cycles(400);
+    end
+    else begin
+      lookup_stream = STREAM_NONE;
+      wait_lookups();
+    end
+  endtask
+
+  task automatic count_held_lookups();
+    bit [31:0] config_value;
+    longint    start;
+    longint    halfway;
+    read_register(REG_CONFIG, config_value);
+    result_ready_mode = READY_LOW;
+    range_base = 64'd0;
+    range_length = 1;
+    lookup_gap_percent = 0;
+    start = lookups_taken;
+    lookup_stream = STREAM_RANGE;
+    core_cycles(1000);
+    halfway = lookups_taken - start;
+    core_cycles(1000);
+    note($sformatf("result_ready low with %0d lanes: %0d lookups taken after 1000 cycles, %0d after 2000",
+                   config_value[4:0], halfway, lookups_taken - start));
+    lookup_stream = STREAM_NONE;
+    result_ready_mode = READY_HIGH;
+    wait_lookups();
+  endtask
+
+  // The pin rises at a moving distance after each access's address phase,
+  // kept clear of the core edges. The reset ends at the second core edge
+  // after the pin rises.
+  task automatic access_at_core_reset_end();
+    realtime first_edge;
+    realtime period;
+    realtime rise;
+    realtime reset_end;
+    realtime lead;
+    realtime okay_most = -1.0;
+    realtime error_least = 1.0e9;
+    real     phase;
+    int      id;
+
+    @(posedge core_clk);
+    first_edge = $realtime;
+    @(posedge core_clk);
+    period = $realtime - first_edge;
+
+    for (int step = 0; step < 90; step++) begin
+      @(fabric_step);
+      core_rst_n = 1'b0;
+      fabric_cycles(8);
+      id = ahb_submit(1'b0, REG_ID, '0);
+      rise = $realtime + 3.8 + 0.1 * step;
+      phase = (rise - first_edge) - period * $floor((rise - first_edge) / period);
+      if (phase < 0.03)
+        rise += 0.05;
+      if (phase > period - 0.03)
+        rise -= 0.05;
+      #(rise - $realtime);
+      core_rst_n = 1'b1;
+      @(posedge core_clk);
+      @(posedge core_clk);
+      reset_end = $realtime;
+      ahb_wait(id);
+      lead = reset_end - ahb_start_time[id];
+      note($sformatf("core reset end: address phase %0.3f ns before the pin rises, %0.3f ns before the reset ends: %0s",
+                     rise - ahb_start_time[id], lead, ahb_error[id] ? "ERROR" : "OKAY"));
+      if (!ahb_error[id] && lead > okay_most)
+        okay_most = lead;
+      if (ahb_error[id] && lead < error_least)
+        error_least = lead;
+    end
+    note($sformatf("core reset end: OKAY up to %0.3f ns before the reset ends, ERROR from %0.3f ns", okay_most, error_least));
+    core_cycles(4);
+  endtask
+
+  task automatic measure_command_times();
+    bit [63:0] class_key = 64'hABCD_0000_0000_0000;
+
+    access_at_core_reset_end();
+
+    // SMALL TABLE
+    fill_below_zero(1020);
+    count_held_lookups();
+    for (int index = 0; index < 4; index++)
+      time_command("find", OP_FIND, fill_keys[100 + index * 200], 64);
+    time_command("insert, new class", OP_INSERT, fresh_key_below_zero(), 64);
+    time_command("insert, new class", OP_INSERT, class_key, 20);
+    time_command("insert, longer in class", OP_INSERT, class_key, 24);
+    time_command("delete", OP_DELETE, fill_keys[500], 64);
+    time_command("insert, default route", OP_INSERT, 64'd0, 0);
+    time_command("delete, default route", OP_DELETE, 64'd0, 0);
+
+    full_rate_lookups(1'b1);
+    for (int index = 0; index < 4; index++)
+      time_command("find with lookups", OP_FIND, fill_keys[110 + index * 200], 64);
+    time_command("delete with lookups", OP_DELETE, fill_keys[600], 64);
+    full_rate_lookups(1'b0);
+
+    full_rate_lookups(1'b1, 1'b1);
+    time_command("delete with lookups on routes", OP_DELETE, fill_keys[700], 64);
+    full_rate_lookups(1'b0);
+
+    // FULL TABLE
+    fresh_table();
+    fill_keys.delete();
+    fill_below_zero(CAPACITY - 9);
+    fabric_clock_stopped = 1'b1;
+    for (int index = 0; index < 4; index++)
+      time_command("find", OP_FIND, fill_keys[1000 + index * 2000], 64);
+    for (int index = 0; index < 4; index++)
+      time_command("insert, new class", OP_INSERT, fresh_key_below_zero(), 64);
+
+    full_rate_lookups(1'b1);
+    for (int index = 0; index < 4; index++)
+      time_command("find with lookups", OP_FIND, fill_keys[1100 + index * 2000], 64);
+    for (int index = 0; index < 4; index++)
+      time_command("insert, new class with lookups", OP_INSERT, fresh_key_below_zero(), 64);
+    full_rate_lookups(1'b0);
+
+    time_command("delete", OP_DELETE, fill_keys[3000], 64);
+    time_command("insert over the table", OP_INSERT, 64'd0, 1);
+    time_command("delete over the table", OP_DELETE, 64'd0, 1);
+
+    full_rate_lookups(1'b1);
+    time_command("delete with lookups", OP_DELETE, fill_keys[3100], 64);
+    time_command("insert over the table with lookups", OP_INSERT, 64'd0, 1);
+    time_command("delete over the table with lookups", OP_DELETE, 64'd0, 1);
+    full_rate_lookups(1'b0);
+
+    full_rate_lookups(1'b1, 1'b1);
+    time_command("delete with lookups on routes", OP_DELETE, fill_keys[3200], 64);
+    time_command("insert over the table with lookups on routes", OP_INSERT, 64'd0, 1);
+    time_command("delete over the table with lookups on routes", OP_DELETE, 64'd0, 1);
+    full_rate_lookups(1'b0);
+
+    time_command("delete", OP_DELETE, fill_keys[4000], 64);
+    time_command("insert, new class", OP_INSERT, class_key, 20);
+    time_command("insert, longer in class", OP_INSERT, class_key, 24);
+    time_command("insert, default route", OP_INSERT, 64'd0, 0);
+    time_command("delete, default route", OP_DELETE, 64'd0, 0);
+    time_command("delete, longest in class", OP_DELETE, class_key, 24);
+
+    full_rate_lookups(1'b1);
+    time_command("insert, longer in class with lookups", OP_INSERT, class_key, 24);
+    time_command("insert, default route with lookups", OP_INSERT, 64'd0, 0);
+    time_command("delete, default route with lookups", OP_DELETE, 64'd0, 0);
+    time_command("delete, longest in class with lookups", OP_DELETE, class_key, 24);
+    time_command("delete, only in class with lookups", OP_DELETE, class_key, 20);
+    full_rate_lookups(1'b0);
+    fabric_clock_stopped = 1'b0;
+  endtask
+
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2926,6 +3164,7 @@ module digne_lpm_tb;
       "ahb":                watchdog_ns = 200000.0;
       "workload":           watchdog_ns = 550000.0;
       "order":              watchdog_ns = 650000.0;
+      "command_times":      watchdog_ns = 4000000.0;
       default:              abort($sformatf("unknown test '%0s'", test_name));
     endcase
     note($sformatf("seed %0d, core period %0.4f ns, fabric period %0.4f ns", seed, core_period, fabric_period));
@@ -2970,6 +3209,7 @@ module digne_lpm_tb;
       "ahb":                test_ahb();
       "workload":           test_workload();
       "order":              test_order();
+      "command_times":      measure_command_times();
       default: ;
     endcase
     finish_run();
