@@ -314,7 +314,7 @@ The two clocks are asynchronous. The arrivals are the block's own clock insertio
 
 Both resets, ``core_rst_n`` and ``fabric_rst_n``, are active low and asynchronous at the pin. Each enters its domain through a two-flop synchronizer, so its effect starts and ends two cycles after the pin changes, and a pulse must last at least four cycles of the slower clock. The pins are bounded to one core period (1,119.8 ps, ignoring clock latency) and have no hold check. The domains can be reset alone and in any order.
 
-* A core reset alone empties the table (no routes, no default route, counters and SCRATCH at zero) and drops lookups in flight and the command in progress without results or responses. ``lookup_ready``, ``update_ready``, ``result_valid`` and ``response_valid`` are held low while the core is in reset, so no transfer completes then. An AHB access during the reset ends with ERROR and has no effect. The first lookup or command after the reset ends is taken normally, and a lookup then misses.
+* A core reset alone empties the table (no routes, no default route, counters and SCRATCH at zero) and drops lookups in flight and the command in progress without results or responses. ``lookup_ready``, ``update_ready``, ``result_valid`` and ``response_valid`` are held low while the core is in reset, so no transfer completes then. An AHB access during the reset ends with ERROR and has no effect, but one whose request reaches the core side after the reset has ended (an address phase in about the last 7.2 ns of the reset) is carried out normally. The first lookup or command after the reset ends is taken normally, and a lookup then misses.
 * A fabric reset alone returns the AHB side to idle. An access in progress is either done entirely or not at all and is never repeated. An access still waiting for its response gets none, and ``ahb_hreadyout`` is high from the second cycle of the reset's effect until the reset ends. The table, the register file and the lookup and update ports are not affected. For four core cycles after the reset ends the core side of the register bridge still acts on nothing. The first access after the reset ends is carried out normally.
 
 In scan shift ``scan_mode`` bypasses the synchronizers, and the tester holds both resets inactive.

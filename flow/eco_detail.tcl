@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # DETAILED ROUTE OF AN ECO, IN A SESSION OF ITS OWN
 # Reads ${eco_to}_global.odb, which a repair stage (route_eco.tcl, final_eco.tcl, eco.tcl) writes
-# after its incremental global route, routes in detail the nets that have no wires, with every
-# other wire kept, and writes ${eco_to}.odb and its extraction.
+# after its incremental global route, routes in detail the nets that have no wires, by default
+# with every other net free to the router as well (ECO_PLAIN_ROUTE, flow/backend.mk), and writes
+# ${eco_to}.odb and its extraction.
 #
 # A pin without an access point (DRT-1231). The router can stop on a pin of a net whose wires were
 # kept, where its rip-up of a neighbouring changed net reaches that pin: in the sixth pass the

@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# POST-ROUTE REPAIR ON KEPT WIRES
+# POST-ROUTE REPAIR
 # One round on the routed database and its extraction (route.odb, route_vias.spef), written as
 # route_eco.odb and route_eco.spef. The round repairs on the extracted parasitics, legalizes only
-# the new and changed cells, and routes in detail only the nets that they touch, with every other
-# wire kept, the clock tree's too. The fifth pass had two rounds that took every wire off and
-# routed the whole design again (1 h 39 min and 1 h 46 min at 14 threads), and that full route
-# moved clock arrivals by up to 25 ps after the hold repair; a route on kept wires moves neither.
+# the new and changed cells, and takes the wires off only the nets that they touch. The detailed
+# route that follows starts from every other wire but leaves every net free (eco_detail in
+# flow/backend.mk). The fifth pass had two rounds that took every wire off and routed the whole
+# design again (1 h 39 min and 1 h 46 min at 14 threads), and that full route moved clock arrivals
+# by up to 25 ps after the hold repair.
 set eco_from route
 set eco_to route_eco
 set eco_spef route_vias
@@ -82,6 +83,15 @@ read_spef -corner ff $::env(FLOW_BUILD)/$eco_spef.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# INCREMENTAL GLOBAL ROUTE
+# Started before the first new cell, because a net made before it gets no guides: in the run of
+# make signoff at 19cd224 a port register's clock buffer made here stopped the stage at the guide
+# check.
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
 # PORT REGISTERS
 # The port registers must lie within 56 ps of the mean clock arrival of all registers at SS. The
 # tree placed them on estimated wires, and in the second pass extraction moved some 60 ps. A port
@@ -117,15 +127,6 @@ foreach inst [port_registers] {
 }
 puts "$port_buffers port register clock buffers"
 
-# REPAIR
-# Transitions first, then setup at SS and hold at both corners. The repair estimates the wires
-# that it changes, so both repairs keep a margin for them (10% of the transition limit, 15 ps of
-# setup), and the hold margin covers the same difference for hold.
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-
 # CLOCK SPREAD
 # Trimmed on the extraction before the repair, which then mends the hold paths into the flops
 # that it makes later (trim_clock_spread in clock_tree.tcl).
@@ -141,7 +142,10 @@ report_worst_slack -min -digits 1
 # nets got no guides and stayed open after the detailed route.
 source [file join [file dirname [info script]] route_eco_wires.tcl]
 
-# Hold at SS and FF is repaired with the plan's 15 ps of margin (Digne-LPM plan, Routing and
+# REPAIR
+# Transitions first, then setup at SS and hold at both corners. The repair estimates the wires
+# that it changes, so both repairs keep a margin for them (10% of the transition limit, 15 ps of
+# setup). Hold at SS and FF is repaired with the plan's 15 ps of margin (Digne-LPM plan, Routing and
 # repair): the repair times the nets that it changes without wire, and the detailed route that
 # follows frees every net (eco_detail in flow/backend.mk), so the margin covers the repair's
 # estimate, a new route of every wire and the difference between this extraction and sign-off's.

@@ -67,6 +67,7 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 | `make ci` | the test command that CI runs: lock, design, bench, mutants and coverage in signoff, the survivor proofs and their self-test, the self-test of the held route's patch reader, the flow through global placement, the early sign-off run, the floorplan check and its self-test |
 | `make signoff` | both revisions from the RTL: A0's back end to GDS, then two branches side by side: `make signoff-a0` (A0's views, `signoff run signoff/digne_lpm.toml` with its figures written to `runs/signoff.csv`, own checks) and `make signoff-b0` (the ECO on A0's database, B0's views, `signoff run signoff/digne_lpm_eco.toml`, the ECO's own checks); the sign-off runs and the ECO's detailed routes take turns on `build/signoff.lock`, so that no two large jobs share the memory |
 | `make model` | the reference model's own tests |
+| `make bench-measure` | one testbench run outside the bench list, by default the command-time measurement mode (`BENCH_TEST`, `BENCH_LANES`, `BENCH_SEED`; runs/command_times.rst) |
 | `make bench` | signoff's lock, design, bench, mutant and coverage checks |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each saving a database under `build/flow` |
 | `make scan`, `make cts`, `make route`, `make finish`, `make gds` | the back-end stages under `build/backend` |
