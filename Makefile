@@ -174,18 +174,22 @@ bench:
 # MEASUREMENT RUNS
 # One run of the testbench outside sign-off's bench list, for the measurements of
 # runs/command_times.rst. BENCH_TEST=workload with BENCH_LANES gives the lookup rate at another
-# lane count; the testbench passes LANES to the design.
+# lane count. Sign-off allows no parameter override in the bench, so the lane count is set in a
+# copy of the top whose LANES default is changed.
 BENCH_TEST  ?= command_times
 BENCH_LANES ?= $(LANES)
 BENCH_SEED  ?= 1
 BENCH_BUILD  = build/bench_lanes$(BENCH_LANES)
 BENCH_FILES  = tb/fakeram7_2048x39_model.v tb/cells/ICGx1_ASAP7_75t_R.v \
-  $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tb/digne_lpm_tb.sv
+  $(filter-out rtl/digne_lpm.v,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")) \
+  $(BENCH_BUILD)/digne_lpm.v tb/digne_lpm_tb.sv
 
 bench-measure:
 	rm -rf $(BENCH_BUILD) && mkdir -p $(BENCH_BUILD)
+	sed 's/^\( *parameter LANES *= *\)[0-9]*/\1$(BENCH_LANES)/' rtl/digne_lpm.v > $(BENCH_BUILD)/digne_lpm.v
+	grep -q '^ *parameter LANES *= *$(BENCH_LANES)\b' $(BENCH_BUILD)/digne_lpm.v
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module digne_lpm_tb -GLANES=$(BENCH_LANES) \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --cc --main --exe --top-module digne_lpm_tb \
 	  --Mdir $(BENCH_BUILD) -o bench --x-initial unique --x-assign unique --output-groups 4 \
 	  --output-split-cfuncs 1000 -Irtl $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || { tail -20 $(BENCH_BUILD)/verilator.log; exit 1; }

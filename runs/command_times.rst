@@ -128,7 +128,7 @@ The mode moved an address phase across the end of a reset in 90 steps of 0.1 ns,
 Lookup rate by LANES
 --------------------
 
-The plan's lookup rate goal names no lane count, so the bench's workload run was repeated at each accepted lane count and seeds 1 to 3 (``make bench-measure BENCH_TEST=workload BENCH_LANES=L BENCH_SEED=N``; the testbench passes LANES to the design). The LANES 14 run at seed 1 repeats the bench's own figure (7.040).
+The plan's lookup rate goal names no lane count, so the bench's workload run was repeated at each accepted lane count and seeds 1 to 3 (``make bench-measure BENCH_TEST=workload BENCH_LANES=L BENCH_SEED=N``, which builds a copy of the top with its LANES default changed). The LANES 14 run at seed 1 repeats the bench's own figure (7.040).
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@
     if (!(condition)) fail(message); \
   end
 
-module digne_lpm_tb #(parameter int LANES = 14);
+module digne_lpm_tb;
 
   // DESIGN CONSTANTS
   localparam int CAPACITY = 8192;
@@ -98,7 +98,7 @@ module digne_lpm_tb #(parameter int LANES = 14);
   logic        other_slave_wait = 1'b0;
   assign ahb_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
 
-  digne_lpm #(.LANES(LANES)) dut (
+  digne_lpm dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .fabric_clk      (fabric_clk),
