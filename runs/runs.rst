@@ -467,5 +467,35 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - 
      - 
      - command_times.rst
+   * - make signoff from an empty build, second freeze (mended AHB port, 15 ps post-route hold margin)
+     - 19cd224
+     - stopped in the post-route round: a port-register clock buffer's net had no guides; main route clean
+     - +49.2 ps (main route, extracted)
+     - 0
+     - +4.4 ps FF (main route, extracted)
+     - 
+     - 0 router violations
+     - 34,505 cells, 4,234.0 um2 synthesized
+     - second_freeze_run.rst
+   * - make signoff continued from the post-route round (build of the run at 19cd224)
+     - 1225d38
+     - A0 back end to GDS; A0 sign-off failed design, mutants, gatesim, power, ir (bench with a LANES override); every layout and timing check passed; B0's ECO to its views
+     - +51.8 ps A0
+     - 0
+     - A0 +12.3 ps FF, +19.2 ps SS
+     - 
+     - passed
+     - 5,770.3 um2 A0
+     - second_freeze_run.rst
+   * - make signoff, clean clone on the build of the run at 1225d38 (no stage rebuilt)
+     - d59f4d4
+     - SIGNOFF PASS digne_lpm: 28 passed, own checks pass but the macro clock offset (open); SIGNOFF PASS digne_lpm_eco: 29 passed, own checks pass but the macro clock offset (open)
+     - +51.8 ps A0, +51.8 ps B0
+     - 0
+     - A0 +12.3 ps FF, +19.2 ps SS; B0 +3.2 ps FF with 10 ps
+     - 
+     - passed
+     - 5,770.3 um2 A0, 5,818.5 um2 B0
+     - second_freeze_run.rst
 
 Empty cells are figures that the stage does not produce.

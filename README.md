@@ -4,57 +4,59 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 ![floorplan](runs/floorplan.png)
 
-The picture is drawn from the final A0 database of the uninterrupted run at 4520e3b (the run at 6dcc5e6 gave the same A0) (`make floorplan-picture`): macros by bank (B) and column (C), standard cells coloured by unit (most cells lost their module names in flat synthesis and take the unit of the register they feed), pins on their edges. The routed layout is in runs/layout.png.
+The picture is drawn from the final A0 database of the run of `make signoff` at 1225d38 (`make floorplan-picture`): macros by bank (B) and column (C), standard cells coloured by unit (most cells lost their module names in flat synthesis and take the unit of the register they feed), pins on their edges. The routed layout is in runs/layout.png.
 
 ## Status
 
-**Release 1.0: commit e7e64fb, tag `v1.0`.** Both revisions are signed off. `make signoff` at commit e7e64fb, in a fresh clone with an empty build folder, ran uninterrupted from 16:22:34 to 19:47:32 (3 h 25 min) and exited 0: `SIGNOFF PASS digne_lpm: 28 passed` and `SIGNOFF PASS digne_lpm_eco: 29 passed`, every own check and self-test of that commit passing for A0 and for B0, `signoff/pending` empty, and `--record` writing figures equal to those in `runs/signoff.csv` for both revisions. On that build, `signoff run signoff/digne_lpm.toml --release` gave `SIGNOFF PASS digne_lpm: 29 passed` and `signoff run signoff/digne_lpm_eco.toml --release` gave `SIGNOFF PASS digne_lpm_eco: 30 passed` (side by side at `-j 7`, 20:04 to 20:32). B0's checks of A0's kind on B0's netlist, database and extraction (`make xcheck-b0`, `layout-checks-b0`, `clock-checks-b0`, `scan-sim-b0`) came after the release commit (bf3bbaa); they were run on the release run's B0 build from a checkout of 1dc940c with B0's files held, after the run, and all passed (runs/release_run.rst).
+**Second freeze: RTL at commit 19cd224, layout signed off at commit d59f4d4.** Both revisions are built again from the mended RTL (`ahb_hreadyout` high during a fabric reset) with the plan's 15 ps hold margin in the post-route round and A0's last ECO. `make signoff` at d59f4d4, in a fresh clone, on the build of the runs at 19cd224 and 1225d38 (no layout stage rebuilt), ran from 14:41:08 to 15:58:20 and exited 0: `SIGNOFF PASS digne_lpm: 28 passed` and `SIGNOFF PASS digne_lpm_eco: 29 passed`. A0's own checks and B0's, B0's checks of A0's kind among them, passed except the macro clock offset, which is open (below). The layout itself came from `make signoff` at 19cd224 from an empty build folder, which stopped in the post-route round on a net without guides, continued at 1225d38 from that stage (runs/second_freeze_run.rst). No uninterrupted `make signoff` from an empty build folder and no `--release` run have been made on this layout.
 
-Before the release run: the uninterrupted run at 4520e3b closed A0 (runs/uninterrupted_run.rst); the run at 6dcc5e6 passed both sign-off runs and both `--release` runs but was stopped at B0's own checks by a stamp race (fixed at 71b07f4); the run at 71b07f4 built A0 with the held ECO routes, whose A0 failed sign-off on 22 corner-to-corner spacing markers on M2 and M3 between new and held wires, which the router had not reported, with a clock pin at 62.2 ps at TT and 0.2 ps of hold short at FF (runs/held_route.rst); the held route is now opt-in (`ECO_HELD_ROUTE=1`). A0 came out equal, figure for figure, in the runs at 4520e3b, 6dcc5e6 and e7e64fb, and B0 equal in the runs at 6dcc5e6 and e7e64fb. B0's ECO touched 1.21% of A0's cells (511 of 42,368 against 4%), its hold buffers take 3.97% of the standard-cell area (against 8%), the supply shapes are A0's, and no signal pin reads over 120 ps at any corner.
+Release 1.0 (commit e7e64fb, tag `v1.0`) was signed off on the first freeze's RTL (commit 9559f2c), whose AHB port held `ahb_hreadyout` low in a fabric reset that met a waiting access; its runs are in runs/release_run.rst. The layout above replaces it.
 
-The RTL is frozen at commit 9559f2c: 34,131 cells and 4,181.0 um2 of standard cells after synthesis, a core of 328.27 x 262.71 um at 52% utilization and 1.25:1, and a die of 332.59 x 267.03 um (88,810 um2), which the floorplan takes as fixed figures. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 19cd224: 34,505 cells and 4,234.0 um2 of standard cells after synthesis. The floorplan keeps the core of 328.27 x 262.71 um and the die of 332.59 x 267.03 um (88,810 um2) fixed at the first freeze (51.6% utilization now). A later RTL change needs a reason from a report, a review or a failing test.
 
-| target (specification) | A0, release run at e7e64fb | B0, release run at e7e64fb | run |
+| target (specification) | A0, run at d59f4d4 | B0, run at d59f4d4 | run |
 |---|---|---|---|
 | 8,192 routes, full only at 8,192 | 8,192 done, then full, with and without the default route | same RTL | bench `+test=full`, `+test=full_default` |
-| at most 8.0 cycles per lookup at 20 reads or more | 7.04 cycles at 22.2 reads | 7.04 at 22.2 | sign-off `bench` |
+| at most 8.0 cycles per lookup at 20 reads or more | 7.04 cycles at 22.2 reads; the goal holds for `LANES` 11 to 14 (runs/command_times.rst) | 7.04 at 22.2 | sign-off `bench` |
 | result within 3n + 4 cycles | 3n + 3 on isolated lookups | same RTL | bench `+test=basic` |
-| about 48,000 cells, `LANES` 10 to 14 | 34,131 at `LANES` 14 after synthesis, 42,368 placed, 29% under the estimate without padding | 42,368 + 359 added | `make synth`, runs/synthesis_trial.rst |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | +55.1 ps in func, +953.0 ps in shift | +54.2 ps in func, +953.1 ps in shift | sign-off `slack` |
-| hold at SS and FF, 5 ps uncertainty (B0: 10 ps) | +1.3 ps at FF, +10.8 ps at SS, both modes | +4.8 ps at FF, +17.7 ps at SS, both modes, with 10 ps | sign-off `slack` |
-| signal transition at most 160 ps (B0: 120 ps) | 143.6 ps at SS, 128.6 ps at TT, 128.9 ps at FF | 110.2 ps at SS, 103.7 ps at TT, 106.4 ps at FF | sign-off `electrical` |
-| clock nets at most 80 ps | 66.9 ps at SS, 56.0 ps at FF; sign-off's 60 ps at TT met (59.4 ps) | 65.8 ps at SS, 55.0 ps at FF (`make clock-checks-b0` on the release run's B0, after the run); 58.4 ps at TT | `make own-checks`, sign-off `clocks` |
-| port registers within sign-off's skew window | 19.8 ps at SS against 56.0 ps (core clock) | 19.7 ps at SS | sign-off `clocks` |
-| core-clock spread (own, 10% of the period) | 100.2 ps at SS, 70.4 ps at FF, insertion 352.0 to 452.3 ps at SS | 99.8 ps at SS, 70.0 ps at FF (after the run, as above) | `make own-checks`, runs/closing_excerpts_ss.txt |
-| macro clock offset (own, 30 ps) | -24.2 to +12.1 ps at SS, -15.6 to +14.4 ps at FF | -25.0 to +12.3 ps at SS, -15.9 to +14.7 ps at FF (after the run, as above) | `make own-checks` |
-| ECO: at most 4% of cells added, resized or moved | | 1.21% (511 of 42,368) | B0 own check `eco_touched`, runs/eco_touched.txt |
-| ECO: hold buffers at most 8% of standard-cell area | | 3.97% (3,074 buffers, 224.09 of 5,641.83 um2) | B0 own check `eco_hold_area` |
+| `ahb_hreadyout` high during reset (AHB-Lite) | high from the second cycle of a fabric reset's effect, in every cycle of a waiting access | same RTL | bench `+test=reset_fabric_ready` |
+| about 48,000 cells, `LANES` 10 to 14 | 34,505 at `LANES` 14 after synthesis, 44,290 placed, 28% under the estimate without padding | 44,290 + 307 added | `make synth`, runs/synthesis_trial.rst |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | +51.8 ps in func, +955.5 ps in shift | +51.8 ps in func, +955.4 ps in shift | sign-off `slack` |
+| hold at SS and FF, 5 ps uncertainty (B0: 10 ps) | +12.3 ps at FF, +19.2 ps at SS, both modes | +3.2 ps at FF, +13.3 ps at SS, both modes, with 10 ps | sign-off `slack` |
+| signal transition at most 160 ps (B0: 120 ps) | 145.9 ps at SS, 130.6 ps at TT, 133.5 ps at FF | 110.2 ps at SS, 100.2 ps at TT, 98.7 ps at FF | sign-off `electrical` |
+| clock nets at most 80 ps | 64.9 ps at SS, 57.7 ps at FF; sign-off's 60 ps at TT met (51.6 ps) | 64.8 ps at SS, 57.7 ps at FF; 51.3 ps at TT | `make own-checks`, `make clock-checks-b0`, sign-off `clocks` |
+| port registers within sign-off's skew window | 12.9 ps at SS against 56.0 ps (core clock) | 13.0 ps at SS | sign-off `clocks` |
+| core-clock spread (own, 10% of the period) | 99.9 ps at SS, 61.7 ps at FF, insertion 375.4 to 475.3 ps at SS | 100.3 ps at SS, 61.9 ps at FF | `make own-checks`, `make clock-checks-b0`, runs/closing_excerpts_ss.txt |
+| macro clock offset (own, 30 ps) | **missed**: -24.3 to +63.1 ps at SS, -17.3 to +56.5 ps at FF, one macro over (`g_bank[3].g_column[2]`); open in `signoff/pending` | **missed**: -24.5 to +63.0 ps at SS, -17.2 to +56.3 ps at FF, the same macro (A0's clock tree); open | `make own-checks`, `make clock-checks-b0` |
+| ECO: at most 4% of cells added, resized or moved | | 1.05% (465 of 44,290) | B0 own check `eco_touched`, runs/eco_touched.txt |
+| ECO: hold buffers at most 8% of standard-cell area | | 5.26% (4,196 buffers, 305.89 of 5,818.46 um2) | B0 own check `eco_hold_area` |
 | ECO: power grid unchanged | | 161,829 supply shapes, all A0's | B0 own check `eco_power_grid` |
-| IR drop at most 2% per rail, 3 mW per macro | 0.51% VDD, 0.44% VSS, supplies at the M7 pins (estimate: typical-only macro) | 0.51% VDD, 0.44% VSS (estimate) | sign-off `ir` |
-| power on the workload | 72.0 mW at TT (estimate) | 72.0 mW at TT (estimate) | sign-off `power` |
+| IR drop at most 2% per rail, 3 mW per macro | 0.46% VDD, 0.43% VSS, supplies at the M7 pins (estimate: typical-only macro) | 0.46% VDD, 0.43% VSS (estimate) | sign-off `ir` |
+| power on the workload | 72.2 mW at TT (estimate) | 72.2 mW at TT (estimate) | sign-off `power` |
 | DRC and LVS | both passed; LVS traces the metal to the cell pins (the kit has no LVS deck) | both passed | sign-off `drc`, `lvs` |
 | frozen base: ports, logic, clock tree, pins, pin order, outline | | kept (6 of 6) | sign-off `frozen` |
-| SLVT at most 25% of instances | 5.2% of the logic instances | 5.2% (2,205 of 42,746), on the release run's B0, after the run | `make own-checks`, `make layout-checks-b0` |
+| equivalence with the frozen RTL | netlist and RTL checks passed | proved equal to the synthesized netlist and to the RTL (4,726 registers, 79 outputs, 636 macro inputs) | sign-off `equiv`, `rtl` |
+| SLVT at most 25% of instances | 6.9% of the logic instances (3,076 of 44,290) | 6.9% (3,076 of 44,597) | `make own-checks`, `make layout-checks-b0` |
 | clock-gated share (plan: at least 80%) | 94.9% of 4,718 flops | same RTL and clock tree | `make own-checks` |
-| no control output unknown after reset | none, on the RTL and the final netlist (Icarus, four-state) | none on B0's netlist (release run's B0, after the run) | `make own-checks`, `make xcheck-b0` |
-| 12 scan chains within 10%, shift through every chain | shift simulation passes on the final netlist | passes on B0's netlist (release run's B0, after the run) | `make own-checks`, `make scan-sim-b0` |
-| outline 52% utilization, 1.25:1, pins and orientation | 328.27 x 262.71 um core, 52.0%, 1.250, north pins in order | kept (sign-off `frozen`) | `make own-checks` (floorplan on the final database) |
+| no control output unknown after reset | none, on the RTL and the final netlist (Icarus, four-state) | none on B0's netlist | `make own-checks`, `make xcheck-b0` |
+| 12 scan chains within 10%, shift through every chain | shift simulation passes on the final netlist | passes on B0's netlist | `make own-checks`, `make scan-sim-b0` |
+| outline 52% utilization, 1.25:1, pins and orientation | 328.27 x 262.71 um core, 52.0% of the first freeze's area, 1.250, north pins in order | kept (sign-off `frozen`) | `make own-checks` (floorplan on the final database) |
 | mutants (at least 85%, control at least 70%) | 26 of 30 caught (86.7%), 20 of 20 in control; the four survivors are argued or proved equivalent in doc/survivors.rst | same RTL | sign-off `mutants`, `make mutant-proofs` |
-| coverage of lines and branches at least 90% | 99.2% lines, 97.1% branches | same RTL | sign-off `coverage`, also in CI |
+| coverage of lines and branches at least 90% | 98.7% lines, 96.6% branches | same RTL | sign-off `coverage`, also in CI |
 
-The figures come from the release run, `make signoff` at commit e7e64fb (runs/release_run.rst): A0's part ran `signoff run signoff/digne_lpm.toml -j 14 --record` and `make own-checks`, B0's `signoff run signoff/digne_lpm_eco.toml -j 14 --record` and B0's own checks of that commit; figures in `runs/signoff.csv`, which that run left unchanged. A0's equal those of the runs at 4520e3b and 6dcc5e6, B0's those of the run at 6dcc5e6. The B0 figures marked "after the run" come from B0's checks of A0's kind, run on that build after the run (see above). The stages ran at `THREADS=8`, the routes and repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+The figures come from `make signoff` at commit d59f4d4 (runs/second_freeze_run.rst): A0's part ran `signoff run signoff/digne_lpm.toml -j 14 --record` and `make own-checks`, B0's `signoff run signoff/digne_lpm_eco.toml -j 14 --record` and B0's own checks; figures in `runs/signoff.csv` as that run wrote them. The stages ran at `THREADS=8`, the routes and repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair and the core clock's spread trimmed on the extraction, the ECO stage with its own checks, the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, the RTL freeze, A0's closure and B0's sign-off, and release 1.0: the release run at e7e64fb (SIGNOFF PASS digne_lpm and digne_lpm_eco, every own check of that commit passing) with both `--release` runs passing on its build, and the tag `v1.0`.
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair with 15 ps of hold margin and the core clock's spread trimmed on the extraction, the ECO stage with its own checks, the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, release 1.0 on the first freeze, the AHB port's reset mend with its bench run, the second freeze and its layout with A0 and B0 signed off, B0's checks of A0's kind inside a `make signoff`, and the interface and plan corrections on command times, sweeps, held lookups, STATUS, the end of a core reset, scan input and the lookup rate by `LANES` (runs/command_times.rst).
 
 Open:
 
-- the held route of the ECO detailed routes (opt-in, runs/held_route.rst) does not keep the M2 and M3 corner-to-corner spacing between its new wires and the held ones, which the router reads as special wiring; it needs that spacing kept or repaired before it can serve sign-off. On A0 it saved 15 min of the back end (102 against 117 min);
-- B0's checks of A0's kind on B0's netlist and database (`xcheck-b0`, `layout-checks-b0`, `clock-checks-b0`, `scan-sim-b0`, part of `make signoff-b0` since bf3bbaa, after the release commit) have passed on the builds of the runs at 6dcc5e6 and e7e64fb, but not yet inside a `make signoff`;
-- A0's margins are thin: hold +1.3 ps at FF and a worst clock pin of 59.4 ps at TT against sign-off's 60 ps. The same flow gives the same A0 at the pinned thread counts, but a different route (the held route's) gave -0.2 ps and 62.2 ps;
+- the macro clock offset of this layout: `g_bank[3].g_column[2].u_sram.u_macro` arrives +63.1 ps after the mean flop arrival at SS (+56.5 ps at FF) on A0 and B0, against the project's 30 ps. The clock tree stage hangs each macro on its nearest top-tree leaf, and the leaves nearest the east macros arrived late in this placement; a buffer chain only adds delay. The mend (the nearest leaf ahead of the target, `flow/cts.tcl`) needs a new clock tree and route and has not been run. Sign-off's clock, slack and macro checks pass;
+- no uninterrupted `make signoff` from an empty build folder at the second freeze, and no `--release` run on its layout;
+- the held route of the ECO detailed routes (opt-in, runs/held_route.rst) does not keep the M2 and M3 corner-to-corner spacing between its new wires and the held ones, which the router reads as special wiring; it needs that spacing kept or repaired before it can serve sign-off. The default route leaves every net free;
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
-- the repair's wire-load estimate for the nets that it changes;
+- the repair's wire-load estimate for the nets that it changes: 15 ps of hold margin in the post-route round became 6.6 ps after its route (runs/second_freeze_run.rst);
 - four surviving mutants. No legal stimulus reaches a port from any of them (doc/survivors.rst). `make mutant-proofs` proves lane 1's `cover_q` mutant equivalent, proves lane 0's `leaf_step` mutant only under the cover chain rule, which it assumes, and proves that the entry 7 mutant differs for one cycle only. The four-entry quarantine bound behind entries 5 and 7 rests on an argument and simulation, not on a proof;
-- the cell count stays 29% under the planned 48,000 at the largest accepted lane count.
+- the cell count stays 28% under the planned 48,000 at the largest accepted lane count.
 
 ## Tools
 
