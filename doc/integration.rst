@@ -413,7 +413,7 @@ B0 answers a raised hold uncertainty and a tighter signal transition limit for t
      - 0.46% VDD, 0.43% VSS (estimates)
      - 0.46% VDD, 0.43% VSS (estimates)
 
-The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. In ``make signoff`` at d59f4d4, on the layout of the second freeze (RTL of 19cd224), B0 touched 1.05% (465 of 44,290) (the list is ``runs/eco_touched.txt``), its hold buffers took 5.26% of the area and its supply shapes were A0's. Both revisions passed sign-off in that run (SIGNOFF PASS digne_lpm and digne_lpm_eco). Release 1.0 (commit e7e64fb, tag ``v1.0``) was the layout of the first freeze.
+The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. In ``make signoff`` at d59f4d4, on the layout of the second freeze (RTL of 19cd224), B0 touched 1.05% of the cells (465 of 44,290; the list is ``runs/eco_touched.txt``), its hold buffers took 5.26% of the area and its supply shapes were A0's. Both revisions passed sign-off in that run (SIGNOFF PASS digne_lpm and digne_lpm_eco). Release 1.0 (commit e7e64fb, tag ``v1.0``) was the layout of the first freeze.
 
 Pending
 -------
