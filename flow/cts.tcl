@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own and clock them well ahead of the
-# flops. Their clock pins are taken off before the tree and put on its leaf nets afterwards.
+# flops. Their clock pins are taken off before the tree and hung on its leaf nets afterwards, each
+# behind a driver of its own (MACRO CLOCKS below).
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
@@ -125,26 +126,60 @@ proc median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-proc nearest_leaf {leaves x y} {
+# The nearest leaf whose driver's output arrives by the given time at SS; the earliest leaf if
+# none does.
+proc nearest_leaf {leaves x y latest} {
   set nearest {}
+  set earliest {}
   foreach leaf $leaves {
     foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [lrange [$iterm getAvgXY] 1 2] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-          set nearest [list $distance $leaf]
-        }
+      if {![$iterm isOutputSignal]} continue
+      set time [pin_arrival $iterm]
+      if {![llength $earliest] || $time < [lindex $earliest 0]} {
+        set earliest [list $time $leaf]
+      }
+      if {$time > $latest} continue
+      lassign [lrange [$iterm getAvgXY] 1 2] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $leaf]
       }
     }
   }
-  return [lindex $nearest 1]
+  return [lindex [expr {[llength $nearest] ? $nearest : $earliest}] 1]
+}
+
+proc leaf_arrival {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_arrival $iterm]
+    }
+  }
+  error "clock net [$leaf getName] has no driver"
+}
+
+# A macro's own clock driver: a BUFx8 at its clock pin, the size that the post-route trim gives a
+# macro (clock_trim.tcl). Its input is left open for the leaf.
+proc macro_driver {pin} {
+  set block [ord::get_db_block]
+  set name "[regsub -all {\\?\[|\\?\]|\.} [[$pin getInst] getName] _]_clock_driver"
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  lassign [lrange [$pin getAvgXY] 1 2] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $pin connect $net
+  [$driver findITerm Y] connect $net
+  return $driver
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set branches {}
 set macro_pins {}
+set clock_leaves {}
+set macro_reach 60.0
 set deep_gate_limit 64
 foreach clock {core_clk fabric_clk} {
   set root [[$block findBTerm $clock] getNet]
@@ -193,19 +228,21 @@ foreach clock {core_clk fabric_clk} {
       lappend branches [list "[$leaf getName]_late" $leaf $flops $target]
     }
   }
+  dict set clock_leaves $clock $leaves
   dict for {name net} $macro_clocks {
     if {$net ne $root} continue
     set pin [[$block findInst $name] findITerm clk]
     lassign [lrange [$pin getAvgXY] 1 2] x y
-    $pin connect [nearest_leaf $leaves $x $y]
-    dict lappend macro_pins $clock $pin
+    set driver [macro_driver $pin]
+    [$driver findITerm A] connect [nearest_leaf $leaves $x $y [expr {$target - $macro_reach}]]
+    dict lappend macro_pins $clock [list $pin $driver]
   }
 }
 
 # Each round puts one more buffer in front of every branch that is still early by more than
-# 10 ps. The buffer sits at the sinks' centre and takes them over from the net before it. A
+# `early` ps. The buffer sits at the sinks' centre and takes them over from the net before it. A
 # branch is timed at its sinks, or at the flops behind them where it feeds a clock gate.
-proc grow_branches {branches} {
+proc grow_branches {branches {early 10.0}} {
   set block [ord::get_db_block]
   set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set chain_lengths {}
@@ -215,7 +252,7 @@ proc grow_branches {branches} {
     foreach branch $branches {
       lassign $branch name leaf sinks target probes
       set late [median [lmap iterm [expr {[llength $probes] ? $probes : $sinks}] {pin_arrival $iterm}]]
-      if {$late > $target - 10} continue
+      if {$late > $target - $early} continue
       set x 0
       set y 0
       foreach iterm $sinks {
@@ -254,17 +291,59 @@ grow_branches $branches
 # MACRO CLOCKS
 # The macros take the mean flop arrival once the branches are grown, since sign-off times the
 # macro paths against the flops as a whole. Balanced to the median of the wide gates' flops, 9 of
-# the 12 macros ended 31 to 57 ps ahead of the mean after routing (fifth pass).
+# the 12 macros ended 31 to 57 ps ahead of the mean after routing (fifth pass). A chain can only
+# add delay, so each macro must hang where it arrives ahead of the mean: its own BUFx8 (above)
+# keeps the macro clock pins, which are heavy, off the leaf nets, and it hangs on the nearest leaf
+# that arrives at least 60 ps ahead of the target, room for the BUFx8 into the macro pin and a
+# repeater on the wire. Hung on their nearest leaf without a driver of their own, the four east
+# macros of the second freeze shared one leaf net and its 80 um wire and arrived 103 to 202 ps
+# after the target. A macro that still arrives after the mean flop arrival moves to the nearest
+# leaf that arrives earlier than its own leaf by its excess and 15 ps, in up to three rounds.
+# Then the long wires to the macro drivers are repaired and each macro grows a chain in front of
+# its driver while it is more than 20 ps early. A BUFx4 of the chain adds about 26 ps, so the
+# macros end up to 20 ps early rather than up to 16 ps late: the post-route trim (clock_trim.tcl)
+# delays a macro that routing leaves too early, but nothing can speed up a late one.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set means [mean_flop_arrivals]
+  set moved 0
+  dict for {clock hookups} $macro_pins {
+    set target [dict get $means $clock]
+    foreach hookup $hookups {
+      lassign $hookup pin driver
+      set time [pin_arrival $pin]
+      if {$time <= $target} continue
+      set input [$driver findITerm A]
+      set leaf [$input getNet]
+      lassign [lrange [$pin getAvgXY] 1 2] x y
+      set latest [expr {[leaf_arrival $leaf] - ($time - $target) - 15}]
+      set better [nearest_leaf [dict get $clock_leaves $clock] $x $y $latest]
+      if {$better eq $leaf || [leaf_arrival $better] > $latest} {
+        puts [format "%s: %.1f ps for %.1f, no earlier leaf" [[$pin getInst] getName] $time $target]
+        continue
+      }
+      $input disconnect
+      $input connect $better
+      puts [format "%s: %.1f ps for %.1f, moves from %s (%.1f ps) to %s (%.1f ps)" [[$pin getInst] getName] \
+        $time $target [$leaf getName] [leaf_arrival $leaf] [$better getName] [leaf_arrival $better]]
+      incr moved
+    }
+  }
+  if {!$moved} break
+}
+repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 set means [mean_flop_arrivals]
 set macro_branches {}
-dict for {clock pins} $macro_pins {
-  foreach pin $pins {
+dict for {clock hookups} $macro_pins {
+  foreach hookup $hookups {
+    lassign $hookup pin driver
     set name [[$pin getInst] getName]
-    lappend macro_branches [list "[regsub -all {\\?\[|\\?\]|\.} $name _]_clock" {} [list $pin] [dict get $means $clock]]
+    lappend macro_branches [list "[regsub -all {\\?\[|\\?\]|\.} $name _]_clock" {} [list [$driver findITerm A]] \
+      [dict get $means $clock] [list $pin]]
   }
 }
-grow_branches $macro_branches
+grow_branches $macro_branches 20.0
 
 # PORT REGISTERS
 # The registers on port paths must stay within 56 ps (5% of the core period) of the mean clock
