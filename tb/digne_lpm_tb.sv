@@ -3135,7 +3135,42 @@ module digne_lpm_tb;
     time_command("delete, longest in class with lookups", OP_DELETE, class_key, 24);
     time_command("delete, only in class with lookups", OP_DELETE, class_key, 20);
     full_rate_lookups(1'b0);
+
+    // Inserts that sweep nothing in the full table: after a delete, whose
+    // slot retires onto the free list, and after an insert.
+    time_command("delete", OP_DELETE, fill_keys[5000], 64);
+    time_command("insert after a delete, new class", OP_INSERT, fresh_key_below_zero(), 64);
+    time_command("insert after an insert, new class", OP_INSERT, fresh_key_below_zero(), 64);
     fabric_clock_stopped = 1'b0;
+
+    // SHORT COMMANDS
+    // A find in an empty table, then a table of 30 routes of lengths 16 to 18
+    // on random keys, each its own class, where a find of a random key
+    // reaches a leaf of another class. The default route's finds and a find
+    // of length 65 read nothing. Inserts of new classes follow a find, an
+    // insert and a delete.
+    fresh_table();
+    time_command("find, empty table", OP_FIND, random64(), 40);
+    begin
+      bit [63:0] short_keys[$];
+      for (int index = 0; index < 30; index++) begin
+        short_keys.push_back(random64());
+        void'(push_command(OP_INSERT, short_keys[index], 16 + index % 3));
+      end
+      load_table();
+      time_command("find, default route absent", OP_FIND, 64'd0, 0);
+      time_command("insert, default route", OP_INSERT, 64'd0, 0);
+      time_command("find, default route present", OP_FIND, 64'd0, 0);
+      time_command("find, length 65", OP_FIND, short_keys[0], 65);
+      for (int index = 0; index < 4; index++)
+        time_command("find, random key", OP_FIND, random64(), 40);
+      for (int index = 0; index < 4; index++)
+        time_command("find, present route", OP_FIND, short_keys[index], 16 + index % 3);
+      time_command("insert after a find, new class", OP_INSERT, random64(), 17);
+      time_command("insert after an insert, new class", OP_INSERT, short_keys[29] ^ 64'h0000_8000_0000_0000, 17);
+      time_command("delete", OP_DELETE, short_keys[29] ^ 64'h0000_8000_0000_0000, 17);
+      time_command("insert after a delete, new class", OP_INSERT, random64(), 17);
+    end
   endtask
 
 
