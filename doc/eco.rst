@@ -282,11 +282,10 @@ threads. The routed extraction then read setup +53.7 ps at SS and hold +4.9 ps a
 of uncertainty, but 25 scan-enable pins of the lanes' ``tag_q`` flops over 120 ps at SS (worst
 134.4 ps), on nets whose midpoint buffers were judged on estimated wire. B0 therefore has a
 second round on its own extraction (``flow/final_eco.tcl``, as A0's last ECO, with B0's
-constraints, loads over 110 ps and the clock tree kept). On the first round's database its repair
-put 19 midpoint buffers on 15 nets and no hold buffer, which brings the count to 511 cells
-(1.21%), and left 34 nets to route. The own checks passed
-on that database: 1.16% touched, hold buffers 3.97% of the standard-cell area, the supply shapes
-unchanged.
+constraints, loads over 110 ps, a 3 ps hold target and the clock tree kept). On the first round's
+database its repair put 19 midpoint buffers on 15 nets and no hold buffer, which brings the count
+to 511 cells (1.21%), and left 34 nets to route. The own checks passed on that database: 1.16%
+touched, hold buffers 3.97% of the standard-cell area, the supply shapes unchanged.
 
 Checks
 ------

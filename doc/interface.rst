@@ -165,7 +165,7 @@ Update command and response
 
 A route is identified by its length and its first *length* bits. A length above 64 answers absent and changes nothing. Length 0 addresses the default route, which takes a slot like any other route. The slot that an insert reports stays the route's slot until the route is deleted, and is the slot that lookups and finds report for it.
 
-Commands are executed one at a time, in order, and each has exactly one response, in the same order. The next command is taken once the previous response has been accepted. A command's time depends on the table. A find of n reads takes 3n + 6 cycles, and an insert that sweeps nothing up to about twice that. The default route's commands never sweep. Any other delete that removes a route sweeps every allocated slot, and so does an insert that adds a prefix of present routes, or a route that extends a present route with zero bits only (10.1.0.0/24 where 10.1.0.0/20 is present). A sweep takes about 3.5 cycles per slot and 9 more for each route whose covering route it changes, so in a full table it takes about 29,000 cycles, and 102,000 when it changes the covering route of all the other routes. With a lookup offered in every cycle a command takes up to about 40% longer, not counting the waits for lookups in flight below, and a full-table sweep about 37,000 or 125,000 cycles.
+Commands are executed one at a time, in order, and each has exactly one response, in the same order. The next command is taken once the previous response has been accepted. A command's time depends on the table. A find of n reads (one for each tree node on its path, one for the leaf, and one for each route of the leaf's cover chain that it reads while the length exceeds the command's) takes 3n + 6 cycles, one fewer when the leaf is of another class, which answers absent at once, and 2 cycles when it reads nothing: the default route's find, a find in an empty table, and a find with a length above 64. An insert that sweeps nothing takes up to twice its find's 3n + 6 and 6 more, 3 more again when a delete came before it (the freed slot retires onto the free list at the start of the insert), and 3 more when every slot has been allocated and the insert takes its slot from the free list: at most 6n + 24 cycles. The default route's commands never sweep. Any other delete that removes a route sweeps every allocated slot, and so does an insert that adds a prefix of present routes, or a route that extends a present route with zero bits only (10.1.0.0/24 where 10.1.0.0/20 is present). A sweep takes about 3.5 cycles per slot and 9 more for each route whose covering route it changes, so in a full table it takes about 29,000 cycles, and 102,000 when it changes the covering route of all the other routes. With a lookup offered in every cycle a command takes up to about 40% longer, not counting the waits for lookups in flight below, and a full-table sweep about 37,000 or 125,000 cycles.
 
 The table holds 8,192 routes, the default route included. Insert answers full only when 8,192 routes are present. A slot freed by a delete is not reused until every lookup that was in flight at the delete has delivered its result at the port. If a new route needs a slot while all free slots are still held this way, the insert waits for them rather than answering full. An insert or delete also waits, before it changes anything that lookups can see, until every lookup that was in flight at the previous command's last change has delivered its result, and a delete that moves a tree node into the slot of the node that it spliced out waits, before that move, until every lookup that was in flight at the splice has delivered its result. Commands can therefore stall while ``result_ready`` is low, so ``result_ready`` must never wait for an update response. Holding it low for a bounded time only delays the command.
 

@@ -7,7 +7,7 @@ The figures come from the measurement mode ``+test=command_times`` of ``tb/digne
 
    build/bench_lanes14/bench +verilator+seed+1 +test=command_times +seed=1 +period_ns=1.1198
 
-The run simulates 1.58 million core cycles in 12 s and ends with BENCH PASS, with every result and response checked by the bench's scoreboard. A rerun at commit 19cd224's RTL after the mode was merged gave the same figures.
+The run simulates 1.58 million core cycles in 12 s and ends with BENCH PASS, with every result and response checked by the bench's scoreboard. A rerun at commit 19cd224's RTL after the mode was merged gave the same figures. The short commands below were added to the end of the mode at commit 0770029 (RTL unchanged); its run at that commit, 1.61 million core cycles in 13 s with BENCH PASS, gave the same figures for everything before them.
 
 How it was measured
 -------------------
@@ -94,13 +94,68 @@ LANES 14, the design's value.
 
 Where two figures stand with lookups, the first is with random keys and the second with route keys. From the table:
 
-* A find takes exactly 3n + 6 cycles for n reads. An insert that sweeps nothing walks twice, once to the leaf and once to the crossing link, and took 102 cycles at 14 reads.
+* A find of these routes takes 3n + 6 cycles for n reads; the short commands below give the other cases. An insert that sweeps nothing walks twice, once to the leaf and once to the crossing link, and took 102 cycles at 14 reads.
 * A sweep reads every allocated slot at 3.50 cycles a slot (28,704 at 8,192). A delete adds its walk and relocation (3.52 a slot), and in the small table that share is larger (3.53 and 3.64).
 * Each route whose cover changes costs 8.9 cycles more ((101,660 - 28,704) / 8,190), because the write waits for the bank's eight-cycle spacing after the read. With lookups it costs 10.7.
 * Lookups at full rate made a sweep 27% to 28% slower (4.45 to 4.46 cycles a slot at 8,192, 4.62 to 4.67 at 1,024), the cover sweeps 22% to 23%, finds up to 42% and inserts up to 35%.
 * The default route's delete with lookups waits for the lookups that were in flight at the previous command's last change, 75 cycles here against 6 alone.
 
 The same mode at LANES 12 gives the same times alone and shorter ones with lookups, for example 35,514 to 35,735 for a full-table sweep and 121,587 to 121,991 over 0/1.
+
+Short commands
+--------------
+
+Run at commit 0770029, at the end of the same mode. Reads are counted as above; for these keys they are the find's reads, since no route covers another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - table
+     - reads
+     - cycles
+   * - find in an empty table
+     - empty
+     - 0
+     - 2
+   * - find of the default route, absent and present
+     - 30 routes, /16 to /18, each its own class
+     - 0
+     - 2, 2
+   * - find of length 65
+     - same
+     - 0
+     - 2
+   * - find of a random /40, reaching a leaf of another class (absent)
+     - same
+     - 4, 5, 5, 6
+     - 17, 20, 20, 23 (3n + 5)
+   * - find of a present route (exists)
+     - same
+     - 5, 6, 7, 7
+     - 21, 24, 27, 27 (3n + 6)
+   * - insert /17, new class, after a find
+     - same, with the default route
+     - 6
+     - 54 (2 x 24 + 6)
+   * - insert /17, new class, after an insert
+     - same
+     - 6
+     - 54 (2 x 24 + 6)
+   * - insert /17, new class, after a delete of the previous one
+     - same
+     - 4
+     - 45 (2 x 18 + 9)
+   * - insert /64, new class, after a delete
+     - 8,192 slots allocated
+     - 14
+     - 108 (2 x 48 + 12)
+   * - insert /64, new class, after an insert
+     - 8,192 slots allocated
+     - 14
+     - 105 (2 x 48 + 9)
+
+A find that reaches a leaf of another class answers absent without reading the cover chain, one cycle sooner than a find that answers exists. A find that reads nothing answers in 2 cycles. An insert that sweeps nothing took twice 3n + 6 and 6 more where its second walk went to the leaf's depth. A delete before it adds 3 cycles, because the freed slot retires onto the free list at the start of the insert, and a table whose slots have all been allocated adds 3 more, because the insert takes its slot from the free list. The bound in the interface note is therefore 6n + 24. Inserts whose crossing link lies above the leaf took less (52 cycles at 11 reads in the 1,020-route table).
 
 Lookups taken with results held
 -------------------------------
