@@ -219,12 +219,12 @@ Both clocks enter on the west edge, and each tree's root buffer sits beside its 
 
 * Every smaller gate gets a buffer chain in front of its clock pin until its flops reach the target.
 * Ungated flops on a top-tree leaf get a buffer chain to the same target.
-* The macros' clock pins are taken off before the tree is built, because the tree builder would give them a tree of their own that arrives well ahead of the flops, and are put on the nearest top-tree leaf afterwards with a buffer chain to the mean flop arrival, once the other chains are grown. Their offset against the flops is therefore close to zero, and macro input hold (50 ps) is checked at FF by sign-off's hold check.
+* The macros' clock pins are taken off before the tree is built, because the tree builder would give them a tree of their own that arrives well ahead of the flops. Afterwards each macro gets a BUFx8 of its own at its clock pin, so that no leaf net carries a heavy macro pin, and the BUFx8 hangs on the nearest top-tree leaf that arrives at least 60 ps ahead of the target. A chain can only add delay, so a macro that still arrives after the mean flop arrival moves to a leaf that arrives earlier by its excess and 15 ps. Once the other chains are grown, each macro grows a buffer chain in front of its BUFx8 while it is more than 20 ps ahead of the mean flop arrival, and ends within about 20 ps ahead of it to a few ps after it; the post-route round delays a macro left more than 25 ps early. The project's check holds every macro clock within 30 ps of the mean flop arrival, and macro input hold (50 ps) is checked at FF by sign-off's hold check.
 * Sign-off counts the port budgets from the mean clock arrival of all registers, and registers on port paths must lie within 56 ps (5% of the core period) of that mean. Each one more than 20 ps ahead of it gets a buffer chain of its own. After routing, the post-route repair round gives a port register more than 40 ps ahead of the extracted mean up to four buffers on its own clock pin.
 * Clock wires longer than 60 um are buffered, before and after the chains, so that every clock pin stays under 80 ps at SS.
 * The driver of any clock net with a pin over 60 ps at SS takes the next size up, before and after the chains; after routing, the post-route repair round does the same for pins over 66 ps on the extracted parasitics, which keeps TT under its 60 ps limit.
 
-Each chain grows one BUFx4 at a time, placed at its sinks' centre, until it is within 10 ps of its target at SS with placement parasitics.
+Each chain grows one BUFx4 at a time, placed at its sinks' centre, until it is within 10 ps of its target at SS with placement parasitics (20 ps for the macros).
 
 Routing and repair
 ------------------
