@@ -368,7 +368,7 @@ In operation both scan controls are held low and the scan ports carry nothing. I
 Power and IR drop
 -----------------
 
-The sign-off runs of ``make signoff`` at d59f4d4 found a static IR drop of 0.46% VDD, 0.43% VSS on A0 and 0.46% VDD, 0.43% VSS on B0, with the supplies at the block's M7 pins and 3 mW for each macro at one access a cycle (the release run at e7e64fb read 0.51% and 0.44%). These figures are estimates, because the macro has a typical-only model. The specification's limit is 2% per rail (Digne-LPM requirements, Targets). In the chip the block's drop adds to the drop of the level above, so the limit is shared between the two. The block takes 0.7% per rail, which covers both passes, so the level above keeps 1.3% per rail from its bumps to the block's M7 pins. The margin inside the block's share is small, so a rise in the block's figure must be taken from the level above by agreement.
+The sign-off runs of ``make signoff`` at 0770029 found a static IR drop of 0.58% VDD, 0.46% VSS on A0 and 0.58% VDD, 0.46% VSS on B0, with the supplies at the block's M7 pins and 3 mW for each macro at one access a cycle (the release run at e7e64fb read 0.51% and 0.44%). These figures are estimates, because the macro has a typical-only model. The specification's limit is 2% per rail (Digne-LPM requirements, Targets). In the chip the block's drop adds to the drop of the level above, so the limit is shared between the two. The block takes 0.7% per rail, which covers both passes, so the level above keeps 1.3% per rail from its bumps to the block's M7 pins. The margin inside the block's share is small, so a rise in the block's figure must be taken from the level above by agreement.
 
 What the views leave out
 ------------------------
@@ -404,16 +404,16 @@ B0 answers a raised hold uncertainty and a tighter signal transition limit for t
      - routed base design
      - A0's routed database with hold and transition repair
    * - setup and hold slack at sign-off
-     - +51.8 ps at SS, +12.3 ps hold at FF (``make signoff`` at d59f4d4)
-     - +51.8 ps at SS, +3.2 ps hold at FF with 10 ps of uncertainty (``make signoff`` at d59f4d4)
+     - +52.0 ps at SS, +10.7 ps hold at FF (``make signoff`` at 0770029)
+     - +52.1 ps at SS, +5.0 ps hold at FF with 10 ps of uncertainty (``make signoff`` at 0770029)
    * - worst signal pin, SS / TT / FF
-     - 145.9 / 130.6 / 133.5 ps
-     - 110.2 / 100.2 / 98.7 ps
+     - 142.4 / 132.3 / 135.6 ps
+     - 132.8 (3 pins over 120) / 119.9 / 115.8 ps
    * - IR drop
-     - 0.46% VDD, 0.43% VSS (estimates)
-     - 0.46% VDD, 0.43% VSS (estimates)
+     - 0.58% VDD, 0.46% VSS (estimates)
+     - 0.58% VDD, 0.46% VSS (estimates)
 
-The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. In ``make signoff`` at d59f4d4, on the layout of the second freeze (RTL of 19cd224), B0 touched 1.05% of the cells (465 of 44,290; the list is ``runs/eco_touched.txt``), its hold buffers took 5.26% of the area and its supply shapes were A0's. Both revisions passed sign-off in that run (SIGNOFF PASS digne_lpm and digne_lpm_eco). Release 1.0 (commit e7e64fb, tag ``v1.0``) was the layout of the first freeze.
+The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. In ``make signoff`` at 0770029, from a clean checkout, on the layout of the second freeze (RTL of 19cd224), B0 touched 1.07% of the cells (470 of 43,893 (the list is ``runs/eco_touched.txt``), its hold buffers took 4.93% of the area and its supply shapes were A0's. A0 passed sign-off in that run (SIGNOFF PASS digne_lpm); B0 failed on three signal pins at SS over its 120 ps (worst 132.8 ps) and is not signed off. Release 1.0 (commit e7e64fb, tag ``v1.0``) was the layout of the first freeze.
 
 Pending
 -------

@@ -497,5 +497,35 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,770.3 um2 A0, 5,818.5 um2 B0
      - second_freeze_run.rst
+   * - clock tree stage alone with the macro hook-up mend (a BUFx8 per macro on a leaf ahead of the target), on the scan database of the run at 19cd224
+     - 0571809 (flow/cts.tcl)
+     - clock tree: 12 macros -24.2 to +3.5 ps from the mean flop arrival (placement estimates), against -24.1 to +104.0 ps with the old hook-up
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean_run.rst
+   * - short command times (``make bench-measure``)
+     - 0770029 (RTL of 19cd224)
+     - RTL simulation: finds 3n + 6, 3n + 5 to a leaf of another class, 2 reading nothing; inserts without sweep up to 2(3n + 6) + 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - command_times.rst
+   * - make signoff from an empty build folder in a clean clone, without a restart
+     - 0770029
+     - SIGNOFF PASS digne_lpm: 28 passed, own checks passed; SIGNOFF FAIL digne_lpm_eco: 28 passed, failed electrical (3 pins over 120 ps at SS)
+     - +52.0 ps A0, +52.1 ps B0
+     - 0
+     - A0 +10.7 ps FF, +19.0 ps SS; B0 +5.0 ps FF with 10 ps
+     - 0 (main route)
+     - passed
+     - 5,733.4 um2 A0, 5,783.0 um2 B0
+     - clean_run.rst
 
 Empty cells are figures that the stage does not produce.

@@ -93,20 +93,20 @@ misses it on A0 and on B0, which keeps A0's clock tree::
    MISS macro_clock_offset g_bank[3].g_column[2].u_sram.u_macro/clk +63.1 ps from the mean flop arrival at ss, outside +-30 ps
    MISS macro_clock_offset g_bank[3].g_column[2].u_sram.u_macro/clk +56.5 ps from the mean flop arrival at ff, outside +-30 ps
 
-The clock tree stage hangs each macro on its nearest top-tree leaf and grows a chain of buffers
-until the macro reaches the mean arrival. In this placement the leaves nearest the four macros
-at the east end arrived late, and a chain can only add delay::
+The clock tree stage hung each macro on its nearest top-tree leaf and grew a chain of buffers
+until the macro reached the mean arrival. In this placement the four macros at the east end all
+hung on one leaf net (its driver's output at 322.5 ps), whose 80 um of wire and four heavy macro
+clock pins made them arrive late at their pins, and a chain can only add delay::
 
    g_bank_2__g_column_2__u_sram_u_macro_clock    1 sinks  0 buffers, arrival 514.2 ps for 410.7
    g_bank_3__g_column_0__u_sram_u_macro_clock    1 sinks  0 buffers, arrival 544.2 ps for 410.7
    g_bank_3__g_column_1__u_sram_u_macro_clock    1 sinks  0 buffers, arrival 603.3 ps for 410.7
    g_bank_3__g_column_2__u_sram_u_macro_clock    1 sinks  0 buffers, arrival 612.2 ps for 410.7
 
-The post-route trims, which delay early flops, brought three of them within 30 ps. The mend is to
-take the nearest leaf that arrives ahead of the target, which needs a new clock tree and route;
-it has not been run, and the miss stands in ``signoff/pending``. Sign-off's clock, slack and
-macro checks pass with this offset: the macro's paths keep setup +51.8 ps and hold +12.3 ps or
-more, as all paths do.
+The post-route trims, which delay early flops, brought three of them within 30 ps. Sign-off's
+clock, slack and macro checks pass with this offset: the macro's paths keep setup +51.8 ps and
+hold +12.3 ps or more, as all paths do. The mend (a driver of its own for each macro, on a leaf
+ahead of the target) and the layout built with it are in runs/clean_run.rst.
 
 Not run or not met
 ------------------
