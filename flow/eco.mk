@@ -15,11 +15,11 @@ $(ECO)/eco.sha256: $(ECO_INPUTS) FORCE
 # The repair and its incremental global route, then the detailed route of the changed nets in a
 # session of its own (eco_detail in flow/backend.mk), alone like the base revision's, with
 # ECO_THREADS. The first round repairs on A0's extraction and judges its new nets on estimates, so
-# a second round (flow/final_eco.tcl, as A0's last ECO, with B0's constraints and targets and the
-# clock tree kept) mends what its own extraction shows: on the sixth pass 25 scan-enable pins
-# read up to 134.4 ps at SS after the first round's detailed route.
-# Its hold target stays B0's 3 ps: the first round has already buffered every endpoint under 5 ps.
-B0_ROUND2 = FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_FROM=eco_first ECO_TO=eco ECO_CLOCK=0 \
+# later rounds (flow/final_eco.tcl, as A0's last ECO, with B0's constraints and targets and the
+# clock tree kept) mend what the extraction of the round before shows: on the sixth pass 25
+# scan-enable pins read up to 134.4 ps at SS after the first round's detailed route.
+# Their hold target is B0's 3 ps: the first round has already buffered every endpoint under 5 ps.
+B0_ROUND = FLOW_BUILD=. PLATFORM_DIR=$(PLATFORM_DIR) ECO_CLOCK=0 \
   ECO_SLEW_TARGET=110.0 ECO_HOLD_TARGET=3.0 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc
 
 $(ECO)/eco_first_global.odb: $(ECO_INPUTS) $(ECO)/eco.sha256
@@ -33,15 +33,34 @@ $(ECO)/eco_first.odb: $(ECO)/eco_first_global.odb $(ECO)/eco_first_detail.sha256
 	$(call eco_detail,eco_first,ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc)
 $(ECO)/eco_first.spef: $(ECO)/eco_first.odb
 
-$(ECO)/eco_second.sha256: $(ECO)/eco_first.odb $(ECO)/eco_first.spef FORCE
-	$(call stamp,$(ECO)/eco_first.odb $(ECO)/eco_first.spef flow/final_eco.tcl flow/eco.mk constraints/digne_lpm_eco_func.sdc $(ECO_SETTINGS))
-$(ECO)/eco_global.odb: $(ECO)/eco_first.odb $(ECO)/eco_first.spef $(ECO)/eco_second.sha256
-	cd $(ECO) && $(B0_ROUND2) $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/final_eco.tcl \
-	  > eco_second.log 2>&1 || { tail -20 eco_second.log; exit 1; }
-$(ECO)/eco_detail.sha256: $(ECO)/eco_global.odb FORCE
-	$(call stamp,$(ECO)/eco_global.odb constraints/digne_lpm_eco_func.sdc $(DETAIL_SETTINGS))
-$(ECO)/eco.odb: $(ECO)/eco_global.odb $(ECO)/eco_detail.sha256
-	$(call eco_detail,eco,ECO_VIEWS=1 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc)
+# THE LATER ROUNDS
+# Each detailed route frees every net, and a net that a round buffers is routed again whole: in
+# the run of make signoff at 0770029 the second round took one load over 110 ps off net11510
+# (slew_eco_14), and the new route of that net left three of its loads at 129.7 to 132.8 ps at
+# SS, over B0's 120 ps. So a round runs again on the extraction of the one before
+# (eco_round<N>.odb and .spef, N from 2) until its repair finds no load over 110 ps and no
+# endpoint under 3 ps, which its log states as "0 nets are routed again"; that round routes
+# nothing, and the round before it is B0 (eco.odb, .spef, .def, .v and eco_timing.txt). The
+# second round always routes, as it did when it was the last. Five rounds at most: the fifth is
+# B0 without a round to judge it, and the sign-off run judges it.
+B0_LAST_ROUND = 5
+$(ECO)/eco_rounds.sha256: $(ECO)/eco_first.odb $(ECO)/eco_first.spef FORCE
+	$(call stamp,$(ECO)/eco_first.odb $(ECO)/eco_first.spef flow/final_eco.tcl flow/eco.mk constraints/digne_lpm_eco_func.sdc $(ECO_SETTINGS) $(DETAIL_SETTINGS))
+$(ECO)/eco.odb: $(ECO)/eco_first.odb $(ECO)/eco_first.spef $(ECO)/eco_rounds.sha256
+	@from=eco_first; for round in $$(seq 2 $(B0_LAST_ROUND)); do \
+	  name=eco_round$$round; \
+	  echo "B0 round $$round: repair on $$from's extraction"; \
+	  ( cd $(ECO) && $(B0_ROUND) ECO_FROM=$$from ECO_TO=$$name \
+	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/final_eco.tcl > $$name.log 2>&1 ) \
+	    || { tail -20 $(ECO)/$$name.log; exit 1; }; \
+	  grep -E '^[0-9]+ (midpoint buffers on|hold buffers,|nets are routed again)' $(ECO)/$$name.log; \
+	  if [ $$round -gt 2 ] && grep -q '^0 nets are routed again$$' $(ECO)/$$name.log; then \
+	    echo "B0 round $$round: nothing to mend; $$from is B0"; break; fi; \
+	  ( $(call eco_detail,$${name},ECO_VIEWS=1 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc) ) || exit 1; \
+	  from=$$name; \
+	done; \
+	for ext in odb spef def v; do cp $(ECO)/$$from.$$ext $(ECO)/eco.$$ext.new && mv $(ECO)/eco.$$ext.new $(ECO)/eco.$$ext; done; \
+	cp $(ECO)/$${from}_timing.txt $(ECO)/eco_timing.txt; echo "B0 is $$from"
 $(ECO)/eco.def $(ECO)/eco.v $(ECO)/eco.spef: $(ECO)/eco.odb
 
 # GDS
