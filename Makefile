@@ -23,7 +23,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # A stage that fails leaves no output behind to pass for a finished one.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest def-patches-selftest bitcount trial model bench bench-measure ci signoff signoff-a0 signoff-b0 clean FORCE
+.PHONY: all synth floorplan gpl place early fpcheck fpcheck-selftest def-patches-selftest eco-round-selftest bitcount trial model bench bench-measure ci signoff signoff-a0 signoff-b0 clean FORCE
 all: place
 
 # STAMPS
@@ -144,6 +144,24 @@ def-patches-selftest:
 	done
 	@echo "def_patches.py rejects both broken DEFs"
 
+# The judge of B0's later ECO rounds (flow/eco_round.py) must route a round whose repair found a
+# load over 120 ps or an endpoint at negative hold, stop one that found neither, and fail on a
+# line that does not parse, on totals that disagree with the lines and on a missing total. The
+# logs are written for the test in the repair's format.
+ECO_ROUND_CASES = tests/cases/eco_round
+eco-round-selftest:
+	@mkdir -p build
+	@while read log expected; do \
+	  got=$$($(PYTHON) flow/eco_round.py $(ECO_ROUND_CASES)/$$log.log --slew-limit 120) || { echo "eco_round.py failed on $$log.log"; exit 1; }; \
+	  [ "$${got%%:*}" = "$$expected" ] || { echo "eco_round.py on $$log.log: $$got, expected $$expected"; exit 1; }; \
+	done < $(ECO_ROUND_CASES)/expected.txt
+	@for bad in bad_slow bad_count bad_missing; do \
+	  if $(PYTHON) flow/eco_round.py $(ECO_ROUND_CASES)/$$bad.log --slew-limit 120 > build/eco_round_$$bad.log 2>&1; then \
+	    echo "eco_round.py passed $$bad.log"; exit 1; fi; \
+	  grep -q '^eco_round: ' build/eco_round_$$bad.log || { cat build/eco_round_$$bad.log; exit 1; }; \
+	done
+	@echo "eco_round.py judges its four cases and rejects the three broken logs"
+
 bitcount:
 	@mkdir -p build/flow
 	LANES=$(LANES) $(YOSYS) -q -c scripts/bitcount.tcl > build/flow/bitcount.txt
@@ -200,7 +218,7 @@ bench-measure:
 	grep -v '^\[' $(BENCH_BUILD)/$(BENCH_TEST)_$(BENCH_SEED).log | tail -3; \
 	grep -q '^BENCH PASS' $(BENCH_BUILD)/$(BENCH_TEST)_$(BENCH_SEED).log
 
-ci: bench mutant-proofs mutant-proofs-selftest def-patches-selftest gpl early fpcheck fpcheck-selftest
+ci: bench mutant-proofs mutant-proofs-selftest def-patches-selftest eco-round-selftest gpl early fpcheck fpcheck-selftest
 
 # SIGN-OFF
 # Both revisions from the RTL. A0's back end runs to GDS first. Then two branches run side by side

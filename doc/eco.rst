@@ -130,8 +130,10 @@ Repair
 ------
 
 ``flow/eco.tcl`` reads A0's routed database and extraction, named by ``ECO_ODB`` and
-``ECO_SPEF``, and writes B0 into ``FLOW_BUILD`` (``eco.odb``, ``eco.def``, ``eco.v``,
-``eco.spef`` and a stage report). The session times both corners on the extraction with scan_en
+``ECO_SPEF``, and writes the first round's global-route database into ``FLOW_BUILD``
+(``eco_first_global.odb``); its detailed route, extraction and stage report run in a session of
+their own (``flow/eco_detail.tcl``), and the later rounds below make B0 (``eco.odb``, ``eco.def``,
+``eco.v``, ``eco.spef`` and ``eco_timing.txt``). The session times both corners on the extraction with scan_en
 free, as A0's repair rounds do, so that shift paths get hold repair too. Every edit is made
 inside one incremental global route.
 
@@ -286,6 +288,26 @@ constraints, loads over 110 ps, a 3 ps hold target and the clock tree kept). On 
 database its repair put 19 midpoint buffers on 15 nets and no hold buffer, which brings the count
 to 511 cells (1.21%), and left 34 nets to route. The own checks passed on that database: 1.16%
 touched, hold buffers 3.97% of the standard-cell area, the supply shapes unchanged.
+
+Later rounds
+------------
+
+Each detailed route frees every net to the router, and a net that a round buffers is routed
+again whole, so each round's own extraction can show loads that its repair did not see. In the
+run of ``make signoff`` at 0770029 the second round took one load over 110 ps off ``net11510``
+(``slew_eco_14``), and the new route of the rest of that net left three of its loads at 129.7 to
+132.8 ps at SS, over B0's 120 ps. ``flow/eco.mk`` therefore runs the round of
+``flow/final_eco.tcl`` again on the routed extraction of the round before (``eco_round2``,
+``eco_round3`` and on, up to the fifth). A round's repair always runs. Its detailed route and
+extraction run only while the extraction that the repair read misses one of B0's limits, which
+``flow/eco_round.py`` reads from the repair's log: a load over 120 ps at SS, or an endpoint that
+the repair buffers at negative hold. The repair's own targets, 110 ps and 3 ps, leave room for
+the detailed route that follows it. When the extraction that it read is within the limits, no
+route follows, that repair is not kept, and the round before it is B0. The second round always
+routes, since the first round judged its new nets on estimates. Only the sign-off run judges a
+fifth round. Each round keeps a stamp of its inputs and is reused while they are unchanged.
+``make eco-round-selftest`` (part of ``make ci``) runs the judge on four logs written for the
+test and on three broken ones, which it must reject.
 
 Checks
 ------

@@ -37,26 +37,47 @@ $(ECO)/eco_first.spef: $(ECO)/eco_first.odb
 # Each detailed route frees every net, and a net that a round buffers is routed again whole: in
 # the run of make signoff at 0770029 the second round took one load over 110 ps off net11510
 # (slew_eco_14), and the new route of that net left three of its loads at 129.7 to 132.8 ps at
-# SS, over B0's 120 ps. So a round runs again on the extraction of the one before
-# (eco_round<N>.odb and .spef, N from 2) until its repair finds no load over 110 ps and no
-# endpoint under 3 ps, which its log states as "0 nets are routed again"; that round routes
-# nothing, and the round before it is B0 (eco.odb, .spef, .def, .v and eco_timing.txt). The
-# second round always routes, as it did when it was the last. Five rounds at most: the fifth is
-# B0 without a round to judge it, and the sign-off run judges it.
+# SS, over B0's 120 ps. So a round runs again on the routed extraction of the one before
+# (eco_round<N>.odb and .spef, N from 2), up to the fifth. A round's repair always runs; its
+# detailed route runs only while the extraction that it read misses a limit (flow/eco_round.py):
+# a load over B0's 120 ps (constraints/digne_lpm_eco_func.sdc), or an endpoint that the repair
+# buffers at negative hold. The repair's 110 ps and 3 ps leave room for the route that follows
+# it; with that extraction within the limits no route follows, and the round before is B0
+# (eco.odb, .spef, .def, .v and eco_timing.txt). The second round always routes: the first
+# round judged its new nets on estimates, and the later rounds' detailed routes write B0's views.
+# Only the sign-off run judges a fifth round. Each round keeps a stamp of its inputs
+# (eco_round<N>.sha256: the round before's database and extraction, the scripts, the settings)
+# and is taken as it is while they are unchanged, so that a later make starts from the first
+# round whose inputs changed.
 B0_LAST_ROUND = 5
+B0_SLEW_LIMIT = 120.0
+B0_ROUND_INPUTS = flow/final_eco.tcl constraints/digne_lpm_eco_func.sdc $(ECO_SETTINGS) $(DETAIL_SETTINGS)
 $(ECO)/eco_rounds.sha256: $(ECO)/eco_first.odb $(ECO)/eco_first.spef FORCE
-	$(call stamp,$(ECO)/eco_first.odb $(ECO)/eco_first.spef flow/final_eco.tcl flow/eco.mk constraints/digne_lpm_eco_func.sdc $(ECO_SETTINGS) $(DETAIL_SETTINGS))
+	$(call stamp,$(ECO)/eco_first.odb $(ECO)/eco_first.spef flow/eco.mk flow/eco_round.py $(B0_ROUND_INPUTS))
 $(ECO)/eco.odb: $(ECO)/eco_first.odb $(ECO)/eco_first.spef $(ECO)/eco_rounds.sha256
 	@from=eco_first; for round in $$(seq 2 $(B0_LAST_ROUND)); do \
 	  name=eco_round$$round; \
-	  echo "B0 round $$round: repair on $$from's extraction"; \
-	  ( cd $(ECO) && $(B0_ROUND) ECO_FROM=$$from ECO_TO=$$name \
-	    $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/final_eco.tcl > $$name.log 2>&1 ) \
-	    || { tail -20 $(ECO)/$$name.log; exit 1; }; \
-	  grep -E '^[0-9]+ (midpoint buffers on|hold buffers,|nets are routed again)' $(ECO)/$$name.log; \
-	  if [ $$round -gt 2 ] && grep -q '^0 nets are routed again$$' $(ECO)/$$name.log; then \
-	    echo "B0 round $$round: nothing to mend; $$from is B0"; break; fi; \
-	  ( $(call eco_detail,$${name},ECO_VIEWS=1 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc) ) || exit 1; \
+	  sha256sum $(ECO)/$$from.odb $(ECO)/$$from.spef $(B0_ROUND_INPUTS) > $(ECO)/$$name.files || exit 1; \
+	  stamp=$$( { cat $(ECO)/$$name.files; echo '$(B0_ROUND) $(ECO_THREADS)'; } | sha256sum ); rm $(ECO)/$$name.files; \
+	  kept=0; \
+	  if [ -f $(ECO)/$$name.sha256 ] && [ "$$stamp" = "$$(cat $(ECO)/$$name.sha256)" ] && [ -f $(ECO)/$$name.log ]; then \
+	    kept=1; echo "B0 round $$round: inputs unchanged, its results kept"; fi; \
+	  if [ $$kept = 0 ]; then \
+	    rm -f $(ECO)/$$name.sha256; echo "B0 round $$round: repair on $$from's extraction"; \
+	    ( cd $(ECO) && $(B0_ROUND) ECO_FROM=$$from ECO_TO=$$name \
+	      $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit $(CURDIR)/flow/final_eco.tcl > $$name.log 2>&1 ) \
+	      || { tail -20 $(ECO)/$$name.log; exit 1; }; fi; \
+	  decision=$$($(PYTHON) flow/eco_round.py $(ECO)/$$name.log --slew-limit $(B0_SLEW_LIMIT)) || exit 1; \
+	  echo "B0 round $$round: $$decision"; \
+	  if [ $$round -gt 2 ] && [ "$${decision%%:*}" = stop ]; then \
+	    [ $$kept = 1 ] || echo "$$stamp" > $(ECO)/$$name.sha256; \
+	    echo "B0 round $$round: $$from's extraction meets the limits, so $$from is B0 and this repair is not routed"; break; fi; \
+	  if [ $$kept = 1 ]; then \
+	    for ext in odb spef def v; do [ -f $(ECO)/$$name.$$ext ] || kept=0; done; fi; \
+	  if [ $$kept = 0 ]; then \
+	    rm -f $(ECO)/$$name.sha256; \
+	    ( $(call eco_detail,$${name},ECO_VIEWS=1 ECO_FUNC_SDC=$(CURDIR)/constraints/digne_lpm_eco_func.sdc) ) || exit 1; \
+	    echo "$$stamp" > $(ECO)/$$name.sha256; fi; \
 	  from=$$name; \
 	done; \
 	for ext in odb spef def v; do cp $(ECO)/$$from.$$ext $(ECO)/eco.$$ext.new && mv $(ECO)/eco.$$ext.new $(ECO)/eco.$$ext; done; \
