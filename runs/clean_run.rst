@@ -5,7 +5,7 @@ The layout of the second freeze (RTL of commit 19cd224) missed the project's mac
 of 30 ps on A0 and B0 (runs/second_freeze_run.rst), and it had not been built by one
 ``make signoff`` from a clean checkout. Commit 0571809 mends the clock tree stage's macro hook-up,
 and one ``make signoff`` from a clean checkout with an empty build folder built both revisions
-again and signed them off.
+again. It signed A0 off; B0 failed on three signal pins at SS.
 
 The mend
 --------
@@ -102,8 +102,7 @@ pins (the third is ``place11509/A`` at 129.7 ps) are already over 120 ps in the 
 after B0's last route (``build/eco/eco_timing.txt``). B0's second round repairs the loads over
 110 ps that the first round's extraction shows (three nets in two rounds), and the detailed route
 after it, with every net free, lengthened these nets. On the layout at 1225d38 the same two rounds
-left 110.2 ps. The mend is to repeat the second round on each new extraction until no pin is over
-110 ps; it has not been run.
+left 110.2 ps. B0's later rounds (f6756b5) mend it: runs/b0_rounds_run.rst.
 
 .. list-table::
    :header-rows: 1

@@ -527,5 +527,25 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,733.4 um2 A0, 5,783.0 um2 B0
      - clean_run.rst
+   * - B0's later rounds, stop when a repair finds nothing (trial, stopped in round 4's detailed route), on a copy of the build folder of the run at 0770029
+     - 9443c4b
+     - rounds 2 and 3 routed, round 4's repair: one load at 110.4 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b0_rounds_run.rst
+   * - ``make signoff-b0``, B0's later rounds routed while a limit is missed, on a copy of the build folder of the run at 0770029
+     - f6756b5
+     - SIGNOFF PASS digne_lpm_eco: 29 passed, own checks passed (B0 is round 3); not one clean ``make signoff``
+     - +51.8 ps B0
+     - 0
+     - B0 +5.0 ps FF, +14.0 ps SS with 10 ps
+     - 
+     - passed
+     - 5,783.6 um2 B0
+     - b0_rounds_run.rst
 
 Empty cells are figures that the stage does not produce.

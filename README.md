@@ -8,35 +8,41 @@ The picture is drawn from the final A0 database of the run of `make signoff` at 
 
 ## Status
 
-**Second freeze: RTL at commit 19cd224. A0 is signed off by `make signoff` at commit 0770029 from a clean checkout; B0 is not signed off.** That run, in a fresh clone with an empty build folder, from 17:19:59 without a restart, built both revisions again from the RTL with the clock tree stage's mended macro hook-up (0571809) and the plan's 15 ps hold margin in the post-route round and A0's last ECO (runs/clean_run.rst). A0: `SIGNOFF PASS digne_lpm: 28 passed`, and every own check passed with `signoff/pending` empty, the macro clock offset at -24.3 to -2.2 ps. B0: `SIGNOFF FAIL digne_lpm_eco (not signed off): 28 passed; failed: electrical`, since three signal pins end at 129.7 to 132.8 ps at SS against B0's 120 ps, so `make signoff` fails on B0's part. No ECO or metal-change script or patch in the tree is tied to an earlier layout; every ECO is a stage of `make signoff`.
+**Second freeze: RTL at commit 19cd224. The design is not signed off as the requirements define it: A0 and B0 each pass sign-off, but in two runs, not in one `make signoff` from a clean checkout.**
+
+- A0: `make signoff` at commit 0770029, in a fresh clone with an empty build folder, from 17:19:59 without a restart, built both revisions from the RTL with the clock tree stage's mended macro hook-up (0571809) and the plan's 15 ps hold margin in the post-route round and A0's last ECO (runs/clean_run.rst). A0 gave `SIGNOFF PASS digne_lpm: 28 passed`, and every own check passed with `signoff/pending` empty, the macro clock offset at -24.3 to -2.2 ps. B0 failed in that run on three signal pins at SS over its 120 ps (129.7 to 132.8 ps).
+- B0: B0's later ECO rounds (9443c4b, f6756b5) run the last repair again on each routed extraction while it misses a limit. `make signoff-b0` at f6756b5, in a fresh clone on a copy of that run's build folder, rebuilt B0 from its first round and gave `SIGNOFF PASS digne_lpm_eco: 29 passed`; all of B0's own checks passed (runs/b0_rounds_run.rst). It rebuilt no A0 stage, since A0's stamps hash no input that changed after 0770029.
+- One `make signoff` from a clean checkout at f6756b5 has not been run. From the two runs' stage times it would take about 6 h 25 min: the run at 0770029 plus B0's third round and fourth repair.
+
+No ECO or metal-change script or patch in the tree is tied to an earlier layout; every ECO is a stage of `make signoff`.
 
 Release 1.0 (commit e7e64fb, tag `v1.0`) was signed off on the first freeze's RTL (commit 9559f2c), whose AHB port held `ahb_hreadyout` low in a fabric reset that met a waiting access; its runs are in runs/release_run.rst. The layout above replaces it.
 
 The RTL is frozen at commit 19cd224: 34,505 cells and 4,234.0 um2 of standard cells after synthesis. The floorplan keeps the core of 328.27 x 262.71 um and the die of 332.59 x 267.03 um (88,810 um2) fixed at the first freeze (51.6% utilization now). A later RTL change needs a reason from a report, a review or a failing test.
 
-| target (specification) | A0, run at 0770029 | B0, run at 0770029 | run |
+| target (specification) | A0, `make signoff` at 0770029 | B0, `make signoff-b0` at f6756b5 | run |
 |---|---|---|---|
 | 8,192 routes, full only at 8,192 | 8,192 done, then full, with and without the default route | same RTL | bench `+test=full`, `+test=full_default` |
 | at most 8.0 cycles per lookup at 20 reads or more | 7.04 cycles at 22.2 reads; the goal holds for `LANES` 11 to 14 (runs/command_times.rst) | 7.04 at 22.2 | sign-off `bench` |
 | result within 3n + 4 cycles | 3n + 3 on isolated lookups | same RTL | bench `+test=basic` |
 | `ahb_hreadyout` high during reset (AHB-Lite) | high from the second cycle of a fabric reset's effect, in every cycle of a waiting access | same RTL | bench `+test=reset_fabric_ready` |
-| about 48,000 cells, `LANES` 10 to 14 | 34,505 at `LANES` 14 after synthesis, 43,893 placed, 28% under the estimate without padding | 43,893 + 318 added | `make synth`, runs/synthesis_trial.rst |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | +52.0 ps in func, +956.2 ps in shift | +52.1 ps in func, +956.2 ps in shift | sign-off `slack` |
+| about 48,000 cells, `LANES` 10 to 14 | 34,505 at `LANES` 14 after synthesis, 43,893 placed, 28% under the estimate without padding | 43,893 + 322 added | `make synth`, runs/synthesis_trial.rst |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.1198 ns | +52.0 ps in func, +956.2 ps in shift | +51.8 ps in func, +956.2 ps in shift | sign-off `slack` |
 | hold at SS and FF, 5 ps uncertainty (B0: 10 ps) | +10.7 ps at FF, +19.0 ps at SS, both modes | +5.0 ps at FF, +14.0 ps at SS, both modes, with 10 ps | sign-off `slack` |
-| signal transition at most 160 ps (B0: 120 ps) | 142.4 ps at SS, 132.3 ps at TT, 135.6 ps at FF | **missed**: 132.8 ps at SS on 3 pins over 120 ps (`_61355_/A`, `_60582_/A`, `place11509/A`), 119.9 ps at TT, 115.8 ps at FF | sign-off `electrical` |
+| signal transition at most 160 ps (B0: 120 ps) | 142.4 ps at SS, 132.3 ps at TT, 135.6 ps at FF | 110.4 ps at SS, 104.7 ps at TT, 103.0 ps at FF | sign-off `electrical` |
 | clock nets at most 80 ps | 61.6 ps at SS, 55.1 ps at FF; sign-off's 60 ps at TT met (48.4 ps) | 65.0 ps at SS, 58.8 ps at FF; 48.2 ps at TT | `make own-checks`, `make clock-checks-b0`, sign-off `clocks` |
 | port registers within sign-off's skew window | 15.1 ps at SS against 56.0 ps (core clock) | 15.0 ps at SS | sign-off `clocks` |
 | core-clock spread (own, 10% of the period) | 99.6 ps at SS, 62.0 ps at FF, insertion 373.9 to 473.5 ps at SS | 100.1 ps at SS, 62.1 ps at FF | `make own-checks`, `make clock-checks-b0`, runs/closing_excerpts_ss.txt |
-| macro clock offset (own, 30 ps) | -24.3 to -2.2 ps at SS, -16.2 to -1.6 ps at FF | -23.7 to -2.6 ps at SS, -15.8 to -1.7 ps at FF (A0's clock tree) | `make own-checks`, `make clock-checks-b0` |
-| ECO: at most 4% of cells added, resized or moved | | 1.07% (470 of 43,893) | B0 own check `eco_touched`, runs/eco_touched.txt |
-| ECO: hold buffers at most 8% of standard-cell area | | 4.93% (3,913 buffers, 285.26 of 5,783.00 um2) | B0 own check `eco_hold_area` |
+| macro clock offset (own, 30 ps) | -24.3 to -2.2 ps at SS, -16.2 to -1.6 ps at FF | -23.8 to -2.5 ps at SS, -15.8 to -1.7 ps at FF (A0's clock tree) | `make own-checks`, `make clock-checks-b0` |
+| ECO: at most 4% of cells added, resized or moved | | 1.08% (474 of 43,893) | B0 own check `eco_touched`, runs/eco_touched.txt |
+| ECO: hold buffers at most 8% of standard-cell area | | 4.93% (3,913 buffers, 285.26 of 5,783.58 um2) | B0 own check `eco_hold_area` |
 | ECO: power grid unchanged | | 161,829 supply shapes, all A0's | B0 own check `eco_power_grid` |
 | IR drop at most 2% per rail, 3 mW per macro | 0.58% VDD, 0.46% VSS, supplies at the M7 pins (estimate: typical-only macro) | 0.58% VDD, 0.46% VSS (estimate) | sign-off `ir` |
 | power on the workload | 72.1 mW at TT (estimate) | 72.2 mW at TT (estimate) | sign-off `power` |
 | DRC and LVS | both passed; LVS traces the metal to the cell pins (the kit has no LVS deck) | both passed | sign-off `drc`, `lvs` |
 | frozen base: ports, logic, clock tree, pins, pin order, outline | | kept (6 of 6) | sign-off `frozen` |
 | equivalence with the frozen RTL | netlist and RTL checks passed | proved equal to the synthesized netlist and to the RTL (4,726 registers, 79 outputs, 636 macro inputs) | sign-off `equiv`, `rtl` |
-| SLVT at most 25% of instances | 7.0% of the logic instances (3,071 of 43,893) | 6.9% (3,071 of 44,211) | `make own-checks`, `make layout-checks-b0` |
+| SLVT at most 25% of instances | 7.0% of the logic instances (3,071 of 43,893) | 6.9% (3,071 of 44,215) | `make own-checks`, `make layout-checks-b0` |
 | clock-gated share (plan: at least 80%) | 94.9% of 4,718 flops | same RTL and clock tree | `make own-checks` |
 | no control output unknown after reset | none, on the RTL and the final netlist (Icarus, four-state) | none on B0's netlist | `make own-checks`, `make xcheck-b0` |
 | 12 scan chains within 10%, shift through every chain | shift simulation passes on the final netlist | passes on B0's netlist | `make own-checks`, `make scan-sim-b0` |
@@ -44,13 +50,13 @@ The RTL is frozen at commit 19cd224: 34,505 cells and 4,234.0 um2 of standard ce
 | mutants (at least 85%, control at least 70%) | 26 of 30 caught (86.7%), 20 of 20 in control; the four survivors are argued or proved equivalent in doc/survivors.rst | same RTL | sign-off `mutants`, `make mutant-proofs` |
 | coverage of lines and branches at least 90% | 98.7% lines, 96.6% branches | same RTL | sign-off `coverage`, also in CI |
 
-The figures come from `make signoff` at commit 0770029 (runs/clean_run.rst), run from a clean checkout with an empty build folder; the commits after it change documents and run records only: A0's part ran `signoff run signoff/digne_lpm.toml -j 14 --record` and `make own-checks`, B0's `signoff run signoff/digne_lpm_eco.toml -j 14 --record` and B0's own checks; figures in `runs/signoff.csv` as that run wrote them. The stages ran at `THREADS=8`, the routes and repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+A0's figures come from `make signoff` at commit 0770029 (runs/clean_run.rst), run from a clean checkout with an empty build folder: `signoff run signoff/digne_lpm.toml -j 14 --record` and `make own-checks`. B0's come from `make signoff-b0` at commit f6756b5 (runs/b0_rounds_run.rst) on a copy of that run's build folder: `signoff run signoff/digne_lpm_eco.toml -j 14 --record` and B0's own checks. The commits after f6756b5 change documents and run records only. `runs/signoff.csv` holds A0's figures as the run at 0770029 wrote them and B0's as the run at f6756b5 wrote them. The stages ran at `THREADS=8`, the routes and repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair with 15 ps of hold margin and the core clock's spread trimmed on the extraction, the ECO stage with its own checks, the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, release 1.0 on the first freeze, the AHB port's reset mend with its bench run, the second freeze and its layout with A0 signed off by one `make signoff` from a clean checkout, the macro clock offset met by the clock tree stage's macro hook-up (a driver of its own for each macro, on a leaf ahead of the target), B0's checks of A0's kind inside a `make signoff`, and the interface and plan corrections on command times (short commands included), sweeps, held lookups, STATUS, the end of a core reset, scan input and the lookup rate by `LANES` (runs/command_times.rst), and B0's second-round hold target in the ECO plan.
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair with 15 ps of hold margin and the core clock's spread trimmed on the extraction, the ECO stage with its own checks and its later rounds, routed while a routed extraction misses a limit (B0 passes sign-off), the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, release 1.0 on the first freeze, the AHB port's reset mend with its bench run, the second freeze and its layout with A0 signed off by one `make signoff` from a clean checkout, the macro clock offset met by the clock tree stage's macro hook-up (a driver of its own for each macro, on a leaf ahead of the target), B0's checks of A0's kind inside a `make signoff`, and the interface and plan corrections on command times (short commands included), sweeps, held lookups, STATUS, the end of a core reset, scan input and the lookup rate by `LANES` (runs/command_times.rst), and B0's second-round hold target in the ECO plan.
 
 Open:
 
-- B0's signal transition: three pins at SS over B0's 120 ps (`_61355_/A` 132.8 ps, `_60582_/A` 132.5 ps, `place11509/A` 129.7 ps) in the run at 0770029, so B0 is not signed off. B0's second round repairs loads over 110 ps on the first round's extraction, and the detailed route after it, with every net free, lengthened these nets; the flow's own report after that route already shows them. The mend, not yet run, is to repeat the second round on each new extraction until no pin is over 110 ps;
+- one `make signoff` from a clean checkout that gives SIGNOFF PASS for both revisions with every own check passing. A0 passed in such a run at 0770029 and B0 in `make signoff-b0` at f6756b5 on a copy of its build folder. A clean run at f6756b5 takes about 6 h 25 min and has not been run;
 - no `--release` run and no new tag on this layout;
 - the held route of the ECO detailed routes (opt-in, runs/held_route.rst) does not keep the M2 and M3 corner-to-corner spacing between its new wires and the held ones, which the router reads as special wiring; it needs that spacing kept or repaired before it can serve sign-off. The default route leaves every net free;
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
@@ -66,7 +72,7 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design, bench, mutants and coverage in signoff, the survivor proofs and their self-test, the self-test of the held route's patch reader, the flow through global placement, the early sign-off run, the floorplan check and its self-test |
+| `make ci` | the test command that CI runs: lock, design, bench, mutants and coverage in signoff, the survivor proofs and their self-test, the self-test of the held route's patch reader, the self-test of B0's round judge (`make eco-round-selftest`), the flow through global placement, the early sign-off run, the floorplan check and its self-test |
 | `make signoff` | both revisions from the RTL: A0's back end to GDS, then two branches side by side: `make signoff-a0` (A0's views, `signoff run signoff/digne_lpm.toml` with its figures written to `runs/signoff.csv`, own checks) and `make signoff-b0` (the ECO on A0's database, B0's views, `signoff run signoff/digne_lpm_eco.toml`, the ECO's own checks); the sign-off runs and the ECO's detailed routes take turns on `build/signoff.lock`, so that no two large jobs share the memory |
 | `make model` | the reference model's own tests |
 | `make bench-measure` | one testbench run outside the bench list, by default the command-time measurement mode (`BENCH_TEST`, `BENCH_LANES`, `BENCH_SEED`; runs/command_times.rst) |
@@ -75,7 +81,7 @@ These must be installed: `signoff` (the project's sign-off command; only its SIG
 | `make scan`, `make cts`, `make route`, `make finish`, `make gds` | the back-end stages under `build/backend` |
 | `make route-eco`, `make final-eco` | the post-route repair round and the last ECO on the routed database, each with a detailed route with every net free to the router (part of `make backend`); `ECO_HELD_ROUTE=1` on the command line routes only the changed nets with every other wire held as special wiring (`flow/eco_route.tcl`), which is off by default since its A0 failed sign-off's corner spacing (runs/held_route.rst) |
 | `make backend` | the back end to GDS, the layout picture and the scan shift simulation with its self-test |
-| `make eco` | B0: the hold and transition ECO on A0's routed database, its detailed route, GDS and `runs/eco_touched.txt` |
+| `make eco` | B0: the hold and transition ECO on A0's routed database, its detailed route, the later rounds on each routed extraction while it misses a limit (`flow/eco_round.py`), GDS and `runs/eco_touched.txt` |
 | `make views` | the hand-off views of both revisions under `build/views/a0` and `build/views/b0`: GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and SDC per mode and corner, each corner written in a session of its own |
 | `make pin-order-check` | compares the A0 abstract's north pins with the written order (for the top-level owner) |
 | `make own-checks` | the project's own checks on A0 (four-state X check, Vt mix, clock-gated share, clock transition and skew, macro clock offset, scan shift, floorplan on the final database) and their self-tests; a miss is open while its key stands in `signoff/pending` |
