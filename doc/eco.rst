@@ -309,9 +309,8 @@ fifth round. Each round keeps a stamp of its inputs and is reused while they are
 ``make eco-round-selftest`` (part of ``make ci``) runs the judge on four logs written for the
 test and on three broken ones, which it must reject.
 
-In ``make signoff-b0`` at f6756b5, on the A0 of ``make signoff`` at 0770029, rounds 2 and 3
-were routed. Round 4's repair found one load at 110.4 ps and nothing over the limits, so round 3
-is B0 (runs/b0_rounds_run.rst).
+In ``make signoff`` at 8b03642 rounds 2 and 3 were routed. Round 4's repair found one load at
+110.4 ps and nothing over the limits, so round 3 is B0 (runs/signoff_run.rst).
 
 Checks
 ------

@@ -368,7 +368,7 @@ In operation both scan controls are held low and the scan ports carry nothing. I
 Power and IR drop
 -----------------
 
-The sign-off runs of ``make signoff`` at 0770029 (A0) and ``make signoff-b0`` at f6756b5 (B0) found a static IR drop of 0.58% VDD, 0.46% VSS on A0 and 0.58% VDD, 0.46% VSS on B0, with the supplies at the block's M7 pins and 3 mW for each macro at one access a cycle (the release run at e7e64fb read 0.51% and 0.44%). These figures are estimates, because the macro has a typical-only model. The specification's limit is 2% per rail (Digne-LPM requirements, Targets). In the chip the block's drop adds to the drop of the level above, so the limit is shared between the two. The block takes 0.7% per rail, which covers both passes, so the level above keeps 1.3% per rail from its bumps to the block's M7 pins. The margin inside the block's share is small, so a rise in the block's figure must be taken from the level above by agreement.
+The sign-off runs of ``make signoff`` at 8b03642 found a static IR drop of 0.58% VDD, 0.46% VSS on A0 and 0.58% VDD, 0.46% VSS on B0, with the supplies at the block's M7 pins and 3 mW for each macro at one access a cycle (the release run at e7e64fb read 0.51% and 0.44%). These figures are estimates, because the macro has a typical-only model. The specification's limit is 2% per rail (Digne-LPM requirements, Targets). In the chip the block's drop adds to the drop of the level above, so the limit is shared between the two. The block takes 0.7% per rail, which covers both passes, so the level above keeps 1.3% per rail from its bumps to the block's M7 pins. The margin inside the block's share is small, so a rise in the block's figure must be taken from the level above by agreement.
 
 What the views leave out
 ------------------------
@@ -404,8 +404,8 @@ B0 answers a raised hold uncertainty and a tighter signal transition limit for t
      - routed base design
      - A0's routed database with hold and transition repair
    * - setup and hold slack at sign-off
-     - +52.0 ps at SS, +10.7 ps hold at FF (``make signoff`` at 0770029)
-     - +51.8 ps at SS, +5.0 ps hold at FF with 10 ps of uncertainty (``make signoff-b0`` at f6756b5)
+     - +52.0 ps at SS, +10.7 ps hold at FF (``make signoff`` at 8b03642)
+     - +51.8 ps at SS, +5.0 ps hold at FF with 10 ps of uncertainty (same run)
    * - worst signal pin, SS / TT / FF
      - 142.4 / 132.3 / 135.6 ps
      - 110.4 / 104.7 / 103.0 ps
@@ -413,7 +413,7 @@ B0 answers a raised hold uncertainty and a tighter signal transition limit for t
      - 0.58% VDD, 0.46% VSS (estimates)
      - 0.58% VDD, 0.46% VSS (estimates)
 
-The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. A0 passed sign-off (SIGNOFF PASS digne_lpm) in ``make signoff`` at 0770029, from a clean checkout, on the layout of the second freeze (RTL of 19cd224). B0 passed sign-off (SIGNOFF PASS digne_lpm_eco) in ``make signoff-b0`` at f6756b5, built on a copy of that run's build folder (runs/b0_rounds_run.rst). It touched 1.08% of the cells (474 of 43,893; the list is ``runs/eco_touched.txt``), its hold buffers took 4.93% of the area and its supply shapes were A0's. The two passes come from two runs, not from one ``make signoff``, so the design is not yet signed off as the requirements define it. Release 1.0 (commit e7e64fb, tag ``v1.0``) was the layout of the first freeze.
+The ECO may add, resize or move at most 4% of the standard cells, and its hold buffers may take at most 8% of the standard-cell area. One ``make signoff`` at 8b03642 from a clean checkout built both revisions of the second freeze (RTL of 19cd224) and gave SIGNOFF PASS for A0 (``digne_lpm``) and B0 (``digne_lpm_eco``) with every own check passing (runs/signoff_run.rst). B0 touched 1.08% of the cells (474 of 43,893; the list is ``runs/eco_touched.txt``), its hold buffers took 4.93% of the area and its supply shapes were A0's. Release 1.0 (commit e7e64fb, tag ``v1.0``) was the layout of the first freeze.
 
 Pending
 -------

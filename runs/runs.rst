@@ -547,5 +547,15 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,783.6 um2 B0
      - b0_rounds_run.rst
+   * - ``make signoff`` from an empty build folder in a clean clone, without a restart
+     - 8b03642
+     - SIGNOFF PASS digne_lpm: 28 passed; SIGNOFF PASS digne_lpm_eco: 29 passed (B0 is round 3); own checks of both passed
+     - +52.0 ps A0, +51.8 ps B0
+     - 0
+     - A0 +10.7 ps FF, +19.0 ps SS; B0 +5.0 ps FF, +14.0 ps SS with 10 ps
+     - 0 (main route)
+     - passed
+     - 5,733.4 um2 A0, 5,783.6 um2 B0
+     - signoff_run.rst
 
 Empty cells are figures that the stage does not produce.

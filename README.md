@@ -4,15 +4,11 @@ Digne-LPM is one longest-prefix-match slice of a router's forwarding table, in A
 
 ![floorplan](runs/floorplan.png)
 
-The picture is drawn from the final A0 database of the run of `make signoff` at 0770029 (`make floorplan-picture`): macros by bank (B) and column (C), standard cells coloured by unit (most cells lost their module names in flat synthesis and take the unit of the register they feed), pins on their edges. The routed layout is in runs/layout.png.
+The picture is drawn from the final A0 database of the run of `make signoff` at 8b03642 (`make floorplan-picture`): macros by bank (B) and column (C), standard cells coloured by unit (most cells lost their module names in flat synthesis and take the unit of the register they feed), pins on their edges. The routed layout is in runs/layout.png.
 
 ## Status
 
-**Second freeze: RTL at commit 19cd224. The design is not signed off as the requirements define it: A0 and B0 each pass sign-off, but in two runs, not in one `make signoff` from a clean checkout.**
-
-- A0: `make signoff` at commit 0770029, in a fresh clone with an empty build folder, from 17:19:59 without a restart, built both revisions from the RTL with the clock tree stage's mended macro hook-up (0571809) and the plan's 15 ps hold margin in the post-route round and A0's last ECO (runs/clean_run.rst). A0 gave `SIGNOFF PASS digne_lpm: 28 passed`, and every own check passed with `signoff/pending` empty, the macro clock offset at -24.3 to -2.2 ps. B0 failed in that run on three signal pins at SS over its 120 ps (129.7 to 132.8 ps).
-- B0: B0's later ECO rounds (9443c4b, f6756b5) run the last repair again on each routed extraction while it misses a limit. `make signoff-b0` at f6756b5, in a fresh clone on a copy of that run's build folder, rebuilt B0 from its first round and gave `SIGNOFF PASS digne_lpm_eco: 29 passed`; all of B0's own checks passed (runs/b0_rounds_run.rst). It rebuilt no A0 stage, since A0's stamps hash no input that changed after 0770029.
-- One `make signoff` from a clean checkout at f6756b5 has not been run. From the two runs' stage times it would take about 6 h 25 min: the run at 0770029 plus B0's third round and fourth repair.
+**Second freeze: RTL at commit 19cd224, signed off. One `make signoff` at commit 8b03642, from a clean checkout with an empty build folder and without a restart, built A0 and B0 from the RTL and gave `SIGNOFF PASS digne_lpm: 28 passed` and `SIGNOFF PASS digne_lpm_eco: 29 passed`, with every own check of both revisions passing and `signoff/pending` empty (runs/signoff_run.rst).**
 
 No ECO or metal-change script or patch in the tree is tied to an earlier layout; every ECO is a stage of `make signoff`.
 
@@ -20,7 +16,7 @@ Release 1.0 (commit e7e64fb, tag `v1.0`) was signed off on the first freeze's RT
 
 The RTL is frozen at commit 19cd224: 34,505 cells and 4,234.0 um2 of standard cells after synthesis. The floorplan keeps the core of 328.27 x 262.71 um and the die of 332.59 x 267.03 um (88,810 um2) fixed at the first freeze (51.6% utilization now). A later RTL change needs a reason from a report, a review or a failing test.
 
-| target (specification) | A0, `make signoff` at 0770029 | B0, `make signoff-b0` at f6756b5 | run |
+| target (specification) | A0, `make signoff` at 8b03642 | B0, same run | run |
 |---|---|---|---|
 | 8,192 routes, full only at 8,192 | 8,192 done, then full, with and without the default route | same RTL | bench `+test=full`, `+test=full_default` |
 | at most 8.0 cycles per lookup at 20 reads or more | 7.04 cycles at 22.2 reads; the goal holds for `LANES` 11 to 14 (runs/command_times.rst) | 7.04 at 22.2 | sign-off `bench` |
@@ -50,17 +46,16 @@ The RTL is frozen at commit 19cd224: 34,505 cells and 4,234.0 um2 of standard ce
 | mutants (at least 85%, control at least 70%) | 26 of 30 caught (86.7%), 20 of 20 in control; the four survivors are argued or proved equivalent in doc/survivors.rst | same RTL | sign-off `mutants`, `make mutant-proofs` |
 | coverage of lines and branches at least 90% | 98.7% lines, 96.6% branches | same RTL | sign-off `coverage`, also in CI |
 
-A0's figures come from `make signoff` at commit 0770029 (runs/clean_run.rst), run from a clean checkout with an empty build folder: `signoff run signoff/digne_lpm.toml -j 14 --record` and `make own-checks`. B0's come from `make signoff-b0` at commit f6756b5 (runs/b0_rounds_run.rst) on a copy of that run's build folder: `signoff run signoff/digne_lpm_eco.toml -j 14 --record` and B0's own checks. The commits after f6756b5 change documents and run records only. `runs/signoff.csv` holds A0's figures as the run at 0770029 wrote them and B0's as the run at f6756b5 wrote them. The stages ran at `THREADS=8`, the routes and repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
+The figures of both revisions come from `make signoff` at commit 8b03642 (runs/signoff_run.rst), run from a clean checkout with an empty build folder: `signoff run signoff/digne_lpm.toml -j 14 --record` and `make own-checks` for A0, `signoff run signoff/digne_lpm_eco.toml -j 14 --record` and B0's own checks for B0. The commits after 8b03642 change documents and run records only, and `runs/signoff.csv` holds the figures as that run wrote them. The stages ran at `THREADS=8`, the routes and repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair with 15 ps of hold margin and the core clock's spread trimmed on the extraction, the ECO stage with its own checks and its later rounds, routed while a routed extraction misses a limit (B0 passes sign-off), the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, release 1.0 on the first freeze, the AHB port's reset mend with its bench run, the second freeze and its layout with A0 signed off by one `make signoff` from a clean checkout, the macro clock offset met by the clock tree stage's macro hook-up (a driver of its own for each macro, on a leaf ahead of the target), B0's checks of A0's kind inside a `make signoff`, and the interface and plan corrections on command times (short commands included), sweeps, held lookups, STATUS, the end of a core reset, scan input and the lookup rate by `LANES` (runs/command_times.rst), and B0's second-round hold target in the ECO plan.
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair with 15 ps of hold margin and the core clock's spread trimmed on the extraction, the ECO stage with its own checks and its later rounds, routed while a routed extraction misses a limit (B0 passes sign-off), the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, release 1.0 on the first freeze, the AHB port's reset mend with its bench run, the second freeze and its layout, signed off at both revisions by one `make signoff` from a clean checkout, the macro clock offset met by the clock tree stage's macro hook-up (a driver of its own for each macro, on a leaf ahead of the target), B0's checks of A0's kind inside a `make signoff`, and the interface and plan corrections on command times (short commands included), sweeps, held lookups, STATUS, the end of a core reset, scan input and the lookup rate by `LANES` (runs/command_times.rst), and B0's second-round hold target in the ECO plan.
 
 Open:
 
-- one `make signoff` from a clean checkout that gives SIGNOFF PASS for both revisions with every own check passing. A0 passed in such a run at 0770029 and B0 in `make signoff-b0` at f6756b5 on a copy of its build folder. A clean run at f6756b5 takes about 6 h 25 min and has not been run;
 - no `--release` run and no new tag on this layout;
 - the held route of the ECO detailed routes (opt-in, runs/held_route.rst) does not keep the M2 and M3 corner-to-corner spacing between its new wires and the held ones, which the router reads as special wiring; it needs that spacing kept or repaired before it can serve sign-off. The default route leaves every net free;
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
-- the repair's wire-load estimate for the nets that it changes: 15 ps of hold margin in the post-route round became 7.4 ps after its route and 10.7 ps at sign-off (runs/clean_run.rst);
+- the repair's wire-load estimate for the nets that it changes: 15 ps of hold margin in the post-route round became 7.4 ps after its route and 10.7 ps at sign-off (runs/signoff_run.rst);
 - four surviving mutants. No legal stimulus reaches a port from any of them (doc/survivors.rst). `make mutant-proofs` proves lane 1's `cover_q` mutant equivalent, proves lane 0's `leaf_step` mutant only under the cover chain rule, which it assumes, and proves that the entry 7 mutant differs for one cycle only. The four-entry quarantine bound behind entries 5 and 7 rests on an argument and simulation, not on a proof;
 - the cell count stays 28% under the planned 48,000 at the largest accepted lane count.
 
