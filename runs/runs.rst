@@ -557,5 +557,15 @@ One row for each run that decided something. Timing is at SS, func mode, with 5%
      - passed
      - 5,733.4 um2 A0, 5,783.6 um2 B0
      - signoff_run.rst
+   * - release bars (``signoff run --release``) on the build of ``make signoff`` at 8b03642
+     - 8b03642
+     - SIGNOFF PASS digne_lpm: 29 passed; SIGNOFF PASS digne_lpm_eco: 30 passed; record 21 of 21 each
+     - +52.0 ps A0, +51.8 ps B0
+     - 0
+     - A0 +10.7 ps FF; B0 +5.0 ps FF with 10 ps
+     - 
+     - passed
+     - 5,733.4 um2 A0, 5,783.6 um2 B0
+     - signoff_run.rst
 
 Empty cells are figures that the stage does not produce.

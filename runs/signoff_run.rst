@@ -139,7 +139,20 @@ picture came out unchanged too, and so did the floorplan picture, drawn after th
 ``make floorplan-picture`` on the run's A0 database (10:47). Figures through a macro rest on its
 typical-only model and are estimates.
 
-Not run
--------
+Release bars
+------------
 
-* No ``--release`` run and no new tag on this layout.
+On the build of this run, in its clone, with ``--out`` folders of their own, side by side from
+10:40:29 (during B0's last own checks, then alone)::
+
+   signoff run signoff/digne_lpm.toml --release -j 7 --out build/signoff/release_a0
+   10:40:29 to 11:40:28
+   SIGNOFF PASS digne_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/digne_lpm_eco.toml --release -j 7 --out build/signoff/release_b0
+   10:40:29 to 11:41:51
+   SIGNOFF PASS digne_lpm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check of each (21 of 21 items) compared the build's figures with
+``runs/signoff.csv``. This run is the release run of release 2.0 (tag ``v2.0``, on the commit
+that records it; the commits after 8b03642 change documents and run records only).

@@ -12,7 +12,7 @@ The picture is drawn from the final A0 database of the run of `make signoff` at 
 
 No ECO or metal-change script or patch in the tree is tied to an earlier layout; every ECO is a stage of `make signoff`.
 
-Release 1.0 (commit e7e64fb, tag `v1.0`) was signed off on the first freeze's RTL (commit 9559f2c), whose AHB port held `ahb_hreadyout` low in a fabric reset that met a waiting access; its runs are in runs/release_run.rst. The layout above replaces it.
+Release 2.0 (tag `v2.0`) is this layout: the run at 8b03642 also passed sign-off's release bars for both revisions (`--release`, SIGNOFF PASS digne_lpm: 29 passed, SIGNOFF PASS digne_lpm_eco: 30 passed; runs/signoff_run.rst). The tag stands on the commit that records it; the commits after 8b03642 change documents and run records only. Release 1.0 (commit e7e64fb, tag `v1.0`) was signed off on the first freeze's RTL (commit 9559f2c), whose AHB port held `ahb_hreadyout` low in a fabric reset that met a waiting access; its runs are in runs/release_run.rst. The layout above replaces it.
 
 The RTL is frozen at commit 19cd224: 34,505 cells and 4,234.0 um2 of standard cells after synthesis. The floorplan keeps the core of 328.27 x 262.71 um and the die of 332.59 x 267.03 um (88,810 um2) fixed at the first freeze (51.6% utilization now). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -48,11 +48,10 @@ The RTL is frozen at commit 19cd224: 34,505 cells and 4,234.0 um2 of standard ce
 
 The figures of both revisions come from `make signoff` at commit 8b03642 (runs/signoff_run.rst), run from a clean checkout with an empty build folder: `signoff run signoff/digne_lpm.toml -j 14 --record` and `make own-checks` for A0, `signoff run signoff/digne_lpm_eco.toml -j 14 --record` and B0's own checks for B0. The commits after 8b03642 change documents and run records only, and `runs/signoff.csv` holds the figures as that run wrote them. The stages ran at `THREADS=8`, the routes and repairs at `ECO_THREADS=14`. The macro has a typical-only Liberty view, so every timing, power and IR figure through a macro is an estimate.
 
-Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair with 15 ps of hold margin and the core clock's spread trimmed on the extraction, the ECO stage with its own checks and its later rounds, routed while a routed extraction misses a limit (B0 passes sign-off), the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, release 1.0 on the first freeze, the AHB port's reset mend with its bench run, the second freeze and its layout, signed off at both revisions by one `make signoff` from a clean checkout, the macro clock offset met by the clock tree stage's macro hook-up (a driver of its own for each macro, on a leaf ahead of the target), B0's checks of A0's kind inside a `make signoff`, and the interface and plan corrections on command times (short commands included), sweeps, held lookups, STATUS, the end of a core reset, scan input and the lookup rate by `LANES` (runs/command_times.rst), and B0's second-round hold target in the ECO plan.
+Closed: the specification and review table, the reference model, the full RTL with its bench, mutant and coverage checks (coverage and the survivor proofs in CI), the constraints by mode for both revisions, the whole flow to GDS with scan, clock tree, routing, post-route repair with 15 ps of hold margin and the core clock's spread trimmed on the extraction, the ECO stage with its own checks and its later rounds, routed while a routed extraction misses a limit (B0 passes sign-off), the hand-off views for both revisions with stand-alone SDCs per mode and corner, the project's own post-layout checks with their self-tests, release 1.0 on the first freeze, release 2.0 on the second, the AHB port's reset mend with its bench run, the second freeze and its layout, signed off at both revisions by one `make signoff` from a clean checkout, the macro clock offset met by the clock tree stage's macro hook-up (a driver of its own for each macro, on a leaf ahead of the target), B0's checks of A0's kind inside a `make signoff`, and the interface and plan corrections on command times (short commands included), sweeps, held lookups, STATUS, the end of a core reset, scan input and the lookup rate by `LANES` (runs/command_times.rst), and B0's second-round hold target in the ECO plan.
 
 Open:
 
-- no `--release` run and no new tag on this layout;
 - the held route of the ECO detailed routes (opt-in, runs/held_route.rst) does not keep the M2 and M3 corner-to-corner spacing between its new wires and the held ones, which the router reads as special wiring; it needs that spacing kept or repaired before it can serve sign-off. The default route leaves every net free;
 - the north-edge pins against the dispatcher are pending hand-off: the top-level owner compares the abstract's pins with the written order by `make pin-order-check` (doc/integration.rst);
 - the repair's wire-load estimate for the nets that it changes: 15 ps of hold margin in the post-route round became 7.4 ps after its route and 10.7 ps at sign-off (runs/signoff_run.rst);
